@@ -1,0 +1,254 @@
+Thunderbird-PRX specification
+=============================
+
+Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-access concentrator. It takes one G.711 codeword per call per 125 us frame from the span framers' TDM highway, equalizes each call with a 64-tap adaptive filter, slices the result against the G.711 level set as the network delivers it, and sends the decided octets to the host packet engine as packets. The kit is IHP SG13G2 and the core clock runs at 118 MHz.
+
+The die holds four copies of one hardened partition, ``prx_part``, and the top, ``prx_top``. Each partition serves 64 slots with one time-shared datapath and four SRAMs. The top deals codewords to the partitions, gathers their decisions, keeps two SRAMs as per-call egress rings, and holds the register file, memory BIST and the test access port.
+
+This note is the specification. The register and port behaviour that a testbench needs is in the interface specification (doc/interface.rst), and the pass schedule in :doc:`pass_schedule`.
+
+Clocks and rates
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - contents
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.47 ns (118 MHz)
+     - partitions, dealer, gather, egress, register file, MBIST
+   * - ``hclk``
+     - ``ahb_hclk``
+     - 15.15 ns (66 MHz), asynchronous
+     - AHB-Lite slave and its half of the register bridge
+   * - ``tdm_clk``
+     - ``tdm_clk``
+     - 61.03 ns (16.384 MHz), asynchronous
+     - highway capture and the write side of the ingress FIFO
+   * - ``tck``
+     - ``jtag_tck``
+     - 40 ns at most, asynchronous
+     - IEEE 1149.1 TAP controller
+
+We derive the rates as follows.
+
+- A frame is 125 us, which is 14,750 core cycles.
+- The highway carries 256 slots a frame in 2,048 ``tdm_clk`` cycles, so a codeword arrives every 8 ``tdm_clk`` cycles (488 ns, 57.6 core cycles).
+- Slot tag bits [1:0] select the partition and bits [7:2] the local slot, so consecutive slots go to different partitions. Each partition receives one codeword every 32 ``tdm_clk`` cycles, which is 230 core cycles.
+- A pass occupies the coefficient banks for 32 cycles at four lanes (see below), so a partition is busy for at most 64 x 32 = 2,048 cycles a frame, 14% of it, and a pass always ends long before the partition's next codeword arrives. The four-entry codeword queue only absorbs the phase between the dealer and a pass in progress.
+- The calls are slots 0 to 239 in a T1 arrangement (ten spans of 24). Slots 240 to 255 carry no codeword. A design with fewer valid slots behaves the same.
+
+Resets
+~~~~~~
+
+Each domain has an active-low reset: ``core_rst_n``, ``ahb_hresetn``, ``tdm_rst_n`` and ``jtag_trst_n``. Each is asserted asynchronously in its own domain and released through ``prx_reset_sync``. In ``test_mode`` the synchronizers are bypassed so that scan controls every reset from its port. What each reset alone does, and what the other domains see, is in the interface specification.
+
+A reset of one domain never asserts asynchronously into the flops of another. Where a structure spans two domains (the ingress FIFO, the register bridge), the other domain's reset is passed through a synchronizer and acts synchronously there, and the pointer or handshake synchronizers are two stages longer than the reset's synchronizer, so that the block on the far side acts before the cleared pointer arrives.
+
+Datapath arithmetic
+-------------------
+
+All arithmetic is two's complement and exact unless a rounding or saturation is stated. ``sat16(v)`` clips to [-32768, 32767]. ``>>`` is an arithmetic shift (floor). The reference model in model/ follows this section bit for bit.
+
+G.711 levels
+~~~~~~~~~~~~
+
+A codeword ``cw`` (8 bits, as on the line) has a sign ``s`` (1 for negative) and a magnitude code ``m`` (7 bits, 0 to 127). Larger ``m`` always means a larger level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - law
+     - decode
+     - encode
+     - level ``L(m)``, with ``e = m >> 4`` and ``q = m & 15``
+   * - mu-law (law 0)
+     - ``t = ~cw``, ``s = t[7]``, ``m = t[6:0]``
+     - ``cw = ~{s, m}``
+     - ``((8q + 132) << e) - 132``
+   * - A-law (law 1)
+     - ``t = cw ^ 0x55``, ``s = ~t[7]``, ``m = t[6:0]``
+     - ``cw = {~s, m} ^ 0x55``
+     - ``16q + 8`` for ``e = 0``, else ``(16q + 264) << (e - 1)``
+
+The expanded sample is ``x = s ? -L(m) : L(m)``, at most 32,124 (mu-law) or 32,256 (A-law) in magnitude, so it fits 16 bits. Note that every level is a small odd factor times a power of two less a constant, so a lane multiplier can work on ``(e, q)`` rather than on a 16-bit operand.
+
+In both laws a codeword whose line bit 0 is 1 has an even ``m``. A robbed-bit frame forces line bit 0 to 1, so in such a frame only even ``m`` can be received.
+
+Pad gain
+~~~~~~~~
+
+The network may insert a digital pad of 0, 3 or 6 dB. Pad code ``p`` (0, 1, 2) has gain ``G = 256, 181, 128``. The level that a codeword reaches the receiver with is ``Lp(m) = (L(m) * G) >> 8``. Pad code 3 is never produced and is treated as 0.
+
+Equalizer
+~~~~~~~~~
+
+Slot state: coefficients ``c[0..63]`` (16 bits, Q2.14, so 16,384 is 1.0), the delay line of the last 64 codewords, the previous error ``e_prev``, the previous equalizer output ``y_prev``, and the detector's state.
+
+At the slot's pass ``n`` with new codeword ``x(n)``:
+
+1. Filter with the stored coefficients: ``acc = sum(c[k] * x(n-k), k = 0..63)``, exact, where ``x(n)`` is the new codeword and ``x(n-1)`` to ``x(n-63)`` come from the delay line. Then ``y = sat16((acc + 8192) >> 14)``.
+2. Shaping inverse: ``u = sat16(y + ((a * y_prev) >> 7))``, where ``a`` is the slot's shaping coefficient (signed 8 bits, Q1.7).
+3. Slicer and detector (below) give the decision, its signed level ``v`` and the error ``e = sat16(v - u)``.
+4. Update with the previous pass's error and regressor (delayed LMS): ``g = sat16((e_prev * mu) >> 16)`` with the slot's step ``mu`` (unsigned 16 bits), or ``g = 0`` when adaptation is off; then for every tap ``c[k] = sat16(c[k] + ((g * x(n-1-k) + 32768) >> 16))``. ``x(n-1-k)`` runs over the delay line as it stood before this pass, ``x(n-64)`` included.
+5. Write ``x(n)`` into the delay line over ``x(n-64)``, and store ``e_prev = e`` and ``y_prev = y``.
+
+The filter therefore uses coefficients that include errors up to pass ``n-2``. We chose this order so that the update never waits for the current decision, and so that the decision latency is counted from the filter's first delay-line read.
+
+Slicer
+~~~~~~
+
+``A = |u|`` (at most 32,768). The slot's pad estimate ``p`` and robbed-bit flags are those stored before this pass.
+
+- The candidate set is every ``m``, or in a robbed-bit frame every even ``m``.
+- The decision ``m*`` is the candidate with the least ``|Lp(m) - A|``. A tie goes to the smaller ``m``.
+- The full-set decision ``mf`` is the same search over every ``m``, and feeds only the robbed-bit detector.
+- ``s = 1`` if ``u < 0``, else 0. The decided octet is the encode of ``(s, m*)`` in the slot's law, and ``v = s ? -Lp(m*) : Lp(m*)``.
+
+A frame is a robbed-bit frame for the slot when the flag of phase ``mframe mod 6`` is set, where ``mframe`` is the codeword's multiframe tag (0 to 23 on T1).
+
+Detector
+~~~~~~~~
+
+The decision-feedback detector runs after the slicer on every pass of an enabled slot, and updates the stored state that the next pass uses.
+
+Pad. Let ``d = A - Lp(m*)`` and ``t = Lp(m*) >> 3``. When ``m* >= 16``: ``pad_stat`` rises by 1 if ``d > t`` and falls by 1 if ``d < -t``. ``pad_stat`` is signed 6 bits and saturates at -32 and 31. When it reaches 24, the pad estimate steps down by one (less attenuation, not below 0) and ``pad_stat`` returns to 0. When it reaches -24, the estimate steps up by one (not above 2) and ``pad_stat`` returns to 0.
+
+Robbed bit. For phase ``h = mframe mod 6``, the 3-bit counter ``rb_cnt[h]`` rises by 1 (saturating at 7) when ``mf`` is even, and otherwise falls by 2 (saturating at 0). After the change the flag ``rb_flag[h]`` is set if ``rb_cnt[h]`` is 7 and cleared if it is 3 or less.
+
+Slot control
+~~~~~~~~~~~~
+
+- A pass of a disabled slot writes the codeword into the delay line, advances the head, clears ``enabled_seen`` and changes nothing else. It sends no decision, and its update writes the coefficients back unchanged (``g = 0``).
+- A pass of an enabled slot with ``enabled_seen`` clear, or whose restart tag differs from ``restart_seen``, clears the slot first. Clearing sets ``c[0] = 16384`` and every other tap to 0, and sets ``e_prev``, ``y_prev``, the decision history, the detector state and the octet count to 0. The pass then runs normally from that state and sets ``enabled_seen`` and ``restart_seen``. The delay line and head are not cleared.
+- Each decision of an enabled slot increments the octet count (16 bits, saturating). The decision is fresh when the count after the increment is at least ``(seq mod L) + 1``, where ``L`` is the packet length. So the last octet of a packet is fresh only when every octet of that packet was decided since the slot was last cleared.
+
+Partition
+---------
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - wrapper instance
+     - macro
+     - organisation
+   * - delay line
+     - ``u_dline``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - address ``{slot, word[2:0]}``; codeword position ``j`` (0 to 63) lies in word ``j >> 3``, bits ``8*(j & 7) + 7 : 8*(j & 7)``; written one codeword at a time with the bit mask
+   * - coefficient bank 0
+     - ``u_coef0``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - tap group ``g`` (taps ``4g`` to ``4g + 3``) with even ``g``, at address ``{slot, g[3:1]}``; tap ``4g + i`` in bits ``16i + 15 : 16i``; whole-word writes
+   * - coefficient bank 1
+     - ``u_coef1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - the same for odd ``g``
+   * - state store
+     - ``u_state``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - address ``{slot, word[2:0]}``, eight words a slot; whole-word writes
+
+The head ``h`` is the position that the next codeword will be written to. At pass ``n``, before the write, ``x(n-j)`` lies at position ``(h - j) mod 64`` for ``j`` from 1 to 64.
+
+State words
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - owner
+     - bits
+   * - 0 control
+     - host
+     - [0] enable, [1] law (0 mu-law, 1 A-law), [2] adapt, [5:4] restart tag
+   * - 1 step
+     - host
+     - [15:0] ``mu``, [23:16] shaping coefficient ``a``
+   * - 2 history
+     - pass
+     - [5:0] head ``h``, [6] ``enabled_seen``, [9:8] ``restart_seen``, [31:16] ``e_prev``
+   * - 3 shaping
+     - pass
+     - [15:0] ``y_prev``
+   * - 4 decisions
+     - pass
+     - the last four decided octets, newest in [7:0]
+   * - 5 detector
+     - pass
+     - [1:0] pad estimate, [7:2] ``pad_stat``, [13:8] ``rb_flag[5:0]``, [31:14] ``rb_cnt[h]`` at bits ``14 + 3h + 2 : 14 + 3h``
+   * - 6 count
+     - pass
+     - [15:0] octet count since the slot was cleared
+   * - 7 spare
+     - host
+     - host scratch word, never read by a pass
+
+A pass reads every word it needs and never writes a host-owned word. Bits not listed are stored as written by the host and written as 0 by a pass.
+
+Pass
+~~~~
+
+A pass serves one slot for one frame and is started by the slot's codeword. At four lanes it occupies the coefficient banks for 32 cycles: a 16-cycle filter phase that reads each tap group once, then a 16-cycle update phase that reads each group again and writes it back. Every cycle of a pass reads one bank and, in the update phase, writes the other, so the banks and lanes are busy in every cycle. The next slot's filter phase follows the update phase with no gap.
+
+The fixed latency runs from the pass's first delay-line read to its registered decision and is at most 28 cycles. A pass, from that first read to its last SRAM write, takes at most 44 cycles. The exact cycle table, with every SRAM access, is in :doc:`pass_schedule`. Its access pattern does not depend on the head's position within a delay-line word.
+
+``LANES`` above four shortens the filter phase to ``ceil(64 / LANES)`` cycles only, because the update phase is bound by one read and one write of a bank per cycle.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+At the slow corner the macros give read data 6.42 to 6.66 ns after the clock, or 6.99 ns with 5% OCV. Of the 8.47 ns period that leaves 1.48 ns, less 0.25 ns of uncertainty, a scan flop's setup of about 0.3 ns and up to 0.1 ns of clock lead at the macro, so about 0.8 ns of wire. Read data therefore goes straight into a register at the macro's pin edge (inside ``prx_sram_512``), and every use of it, the BIST comparator included, is a cycle later. The macros ask for up to 1.06 ns of input hold on A_DIN and A_BM at the slow corner. A_BM is tied high where whole words are written, the delay line's codeword and byte enables come from one register each, and the flow adds delay cells at the pin edge for the rest.
+
+Memory BIST and initialisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset the partition writes zero to every word of its four SRAMs, in parallel, and holds ``cw_ready`` low until the sweep ends (512 cycles).
+
+The BIST engine runs March C- on the four SRAMs in parallel through their BIST ports, with data background ``01`` replicated across the word and its inverse: up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). It idles both ports for one cycle before and after every change of A_BIST_EN. The fail bit of each SRAM (``bist_fail[0]`` delay line, [1] bank 0, [2] bank 1, [3] state store) is sticky and settles at least one cycle before ``bist_done`` rises. After a BIST run the partition sweeps its stores again before it accepts a codeword.
+
+Top
+---
+
+- ``tdm_ingress`` captures the highway on ``tdm_clk``, numbers frames modulo 16 from the highway's slot 0, and writes codeword, slot, multiframe tag and frame sequence into a 16-entry asynchronous FIFO.
+- ``slot_dealer`` pops the FIFO in the core domain and sends each codeword to partition ``slot[1:0]`` as local slot ``slot[7:2]``.
+- ``decision_gather`` takes decisions from the four partitions round-robin and writes each octet into its call's ring.
+- ``egress_ring`` holds two 512x32 SRAMs, calls 0 to 127 in ring 0 and 128 to 255 in ring 1. A call has four words (16 octets). The octet of frame sequence ``q`` lies in word ``q >> 2``, byte ``q & 3``.
+- ``egress_packer`` keeps a pending bit per call and sends packets through a send buffer, as the interface specification states.
+- ``ahb_slave``, ``reg_bridge`` and ``prx_regs`` form the register file. ``mbist_ctrl`` runs the 18 SRAMs' BIST, and ``jtag_tap`` gives the TAP.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - every clock at 25 MHz
+   * - ``mbist``
+     - 0
+     - 0
+     - as ``func``, with the BIST engines driving the SRAMs at core speed
+
+Full scan uses muxed scan flops. The top has 19 chains (``scan_in[18:0]``, ``scan_out[18:0]``): chain ``4P + c`` is chain ``c`` of partition ``P``, chain 16 holds the top's own ``core_clk`` flops, 17 its ``hclk`` flops and 18 its ``tdm_clk`` flops. The TAP is on no chain. No chain ends on a synchronizer's first stage.
+
+Clock gates are ``prx_clock_gate`` (sg13g2_slgcp_1) with ``scan_en`` as the test enable. Every register bank with an enable is gated.
