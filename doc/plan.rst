@@ -116,7 +116,7 @@ Detector
 
 The decision-feedback detector runs after the slicer on every pass of an enabled slot, and updates the stored state that the next pass uses.
 
-Pad. Let ``d = A - Lp(m*)`` and ``t = Lp(m*) >> 3``. When ``m* >= 16``: ``pad_stat`` rises by 1 if ``d > t`` and falls by 1 if ``d < -t``. ``pad_stat`` is signed 6 bits and saturates at -32 and 31. When it reaches 24, the pad estimate steps down by one (less attenuation, not below 0) and ``pad_stat`` returns to 0. When it reaches -24, the estimate steps up by one (not above 2) and ``pad_stat`` returns to 0.
+Pad. A decision whose received level sits on the assumed level set confirms the pad estimate, and one that falls between levels counts against it. When ``m* >= 16``, ``pad_stat`` rises by 1 if ``|A - Lp(m*)| <= Lp(m*) >> 6`` and otherwise falls by 1. ``pad_stat`` is signed 6 bits and saturates at -32 and 31. When it reaches -24, the estimate moves to the next pad code (0, 1, 2, then 0 again) and ``pad_stat`` returns to 0. A nearest-level slicer keeps ``|A - Lp(m*)|`` within half a level step, about 3% of the level, whatever the pad, so a threshold on the sign of the difference would never fire. The on-grid test of 1.6% separates a right estimate, where equalized levels land on the grid, from a wrong one, where they spread across the step.
 
 Robbed bit. For phase ``h = mframe mod 6``, the 3-bit counter ``rb_cnt[h]`` rises by 1 (saturating at 7) when ``mf`` is even, and otherwise falls by 2 (saturating at 0). After the change the flag ``rb_flag[h]`` is set if ``rb_cnt[h]`` is 7 and cleared if it is 3 or less.
 
@@ -222,7 +222,7 @@ Top
 - ``tdm_ingress`` captures the highway on ``tdm_clk``, numbers frames modulo 16 from the highway's slot 0, and writes codeword, slot, multiframe tag and frame sequence into a 16-entry asynchronous FIFO.
 - ``slot_dealer`` pops the FIFO in the core domain and sends each codeword to partition ``slot[1:0]`` as local slot ``slot[7:2]``.
 - ``decision_gather`` takes decisions from the four partitions round-robin and writes each octet into its call's ring.
-- ``egress_ring`` holds two 512x32 SRAMs, calls 0 to 127 in ring 0 and 128 to 255 in ring 1. A call has four words (16 octets). The octet of frame sequence ``q`` lies in word ``q >> 2``, byte ``q & 3``.
+- ``egress_ring`` holds two 512x32 SRAMs, calls 0 to 127 in ring 0 and 128 to 255 in ring 1. A call has four words (16 octets). Call ``c`` lies in ring ``c[7]`` at addresses ``{c[6:0], w}`` for its words ``w`` 0 to 3. The octet of frame sequence ``q`` lies in word ``q >> 2``, byte ``q & 3``.
 - ``egress_packer`` keeps a pending bit per call and sends packets through a send buffer, as the interface specification states.
 - ``ahb_slave``, ``reg_bridge`` and ``prx_regs`` form the register file. ``mbist_ctrl`` runs the 18 SRAMs' BIST, and ``jtag_tap`` gives the TAP.
 
