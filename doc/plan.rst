@@ -252,3 +252,38 @@ Modes and test
 Full scan uses muxed scan flops. The top has 19 chains (``scan_in[18:0]``, ``scan_out[18:0]``): chain ``4P + c`` is chain ``c`` of partition ``P``, chain 16 holds the top's own ``core_clk`` flops, 17 its ``hclk`` flops and 18 its ``tdm_clk`` flops. The TAP is on no chain. No chain ends on a synchronizer's first stage.
 
 Clock gates are ``prx_clock_gate`` (sg13g2_slgcp_1) with ``scan_en`` as the test enable. Every register bank with an enable is gated.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner, where the clock generator sits. Our own trunk runs north in the west margin to the spine and then east along it, with a tap at each partition's clock pin and at the spine's clusters. Each partition builds its own tree from its clock pin, and the top balances the partitions' taps against the latency in their timing views.
+
+The targets are at most 5.1 ns of insertion from the ``core_clk`` port to every flop and SRAM clock pin, and at most 0.7 ns of skew with the SRAMs included. We split the skew as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - budget
+     - reason
+   * - inside a partition
+     - 0.35 ns
+     - a tree of about 5,000 sinks with gated branches spreads 0.3 ns on this kit
+   * - balance of the top's taps
+     - 0.25 ns
+     - the trunk reaches the near and far partitions across 3.6 mm of die
+   * - SRAM clock lead
+     - 0.1 ns
+     - the SRAM read path leaves under 1 ns, so the macro clock may lead its capture register by no more
+   * - total
+     - 0.7 ns
+     -
+
+The farthest partition pin is about 3.6 mm of trunk from the corner. Buffered every 300 um or so on Metal5, that costs roughly 12 stages of about 0.2 ns at the slow corner, near 2.4 ns. A partition tree with a fanout of eight per buffer is five or six levels deep, about 1.5 ns. The sum, near 4 ns, leaves about 1 ns of the 5.1 ns limit for the near branches' padding error and the top's own clusters. Port budgets count from the mean clock arrival at the port registers, so insertion does not shorten them. The packet engine's and the fabric's clocks must therefore reach their registers with the latency that our port registers see, as the integration notes state.
+
+Power and IR drop
+-----------------
+
+The requirement is a static drop of at most 2% per rail at 1.25 times the power-virus power. Static drop is linear in current, so that is 1.6% at the workload's own power. We split it into 0.6% inside a partition and 1.0% at the top, which are the specification's limits at each level, and our own script adds the top's drop at each partition's supply pins to that partition's own drop, for each instance and rail, and scales the sum by 1.25.
+
+Supply enters through five VDD and five VSS taps on TopMetal2 along each of the north and south edges. The partitions' grid is Metal1 rails, Metal5 straps and TopMetal1 straps that are the partition's supply pins, with via stacks down to the turned coefficient banks' Metal4 stripes. The top adds TopMetal1 straps in the margins, channels and spine, TopMetal2 across the die, and Metal5 straps over the ring SRAMs.
