@@ -243,7 +243,7 @@ Registers in the ``hclk`` domain answer with no wait state. Every other register
      - ``DISCARDS``
      - core
      - read
-     - [15:0] codewords discarded by the ingress since reset, [31:16] codewords flushed by the dealer since reset
+     - [15:0] codewords discarded by the ingress (before the first slot 0, while the core is not ready, or with the FIFO full), [31:16] codewords flushed by the dealer; both wrap, and either reset clears both
    * - 0x0110
      - ``MBIST_CTRL``
      - core
@@ -265,7 +265,7 @@ Registers in the ``hclk`` domain answer with no wait state. Every other register
      - as the partition
      - partition ``P``'s ``reg_addr`` A (0 to 0x3FF)
 
-Other addresses read 0, ignore writes and answer OKAY. A write to ``CTRL`` also writes its packet length code into ``PLEN`` of all four partitions before the transfer completes. ``ahb_irq`` is ``IRQ.overrun`` and ``CTRL[8]``, synchronized into ``hclk``.
+Other addresses read 0, ignore writes and answer OKAY, with no wait state and whether or not the core is ready. A write to ``CTRL`` that changes the effective packet length drops every pending packet without counting it as an overrun. A write to ``CTRL`` also writes its packet length code into ``PLEN`` of all four partitions before the transfer completes. ``ahb_irq`` is ``IRQ.overrun`` and ``CTRL[8]``, synchronized into ``hclk``.
 
 Call ``c`` is slot ``c[7:2]`` of partition ``c[1:0]``, so its state word ``w`` lies at 0x4000 + 0x1000 ``c[1:0]`` + 32 ``c[7:2]`` + 4 ``w``.
 
@@ -298,7 +298,7 @@ Only the done bit crosses into ``tck`` through a synchronizer. The fail bits are
 Memory BIST
 ~~~~~~~~~~~
 
-A run starts from ``MBIST_CTRL`` or from the TAP. The controller first lowers core-ready, so the ingress discards codewords, stops the dealer and flushes the codewords already in the FIFO, lets every pass in flight end and the gather take its decisions, and lets a packet in the send buffer leave. It then starts the four partitions' engines and tests the two ring SRAMs with March C-. When all have ended it marks every ring empty (all pending bits cleared), and raises core-ready once the partitions' sweeps end. Calls must be enabled again after a run, because the sweep clears the state store. A start while a run is in progress is ignored.
+A run starts from ``MBIST_CTRL`` or from the TAP. The controller first lowers core-ready, so the ingress discards codewords, stops the dealer and flushes the codewords already in the FIFO, lets every pass in flight end and the gather take its decisions, and lets a packet in the send buffer leave. The drain lasts a fixed 512 cycles from the start, which covers every pass and decision in flight, and the packer then waits for the send buffer to empty, however long ``egr_ready`` stays low. Packets still pending are dropped without counting. It then starts the four partitions' engines and tests the two ring SRAMs with March C-. When all have ended it marks every ring empty (all pending bits cleared), and raises core-ready once the partitions' sweeps end. Calls must be enabled again after a run, because the sweep clears the state store. A start while a run is in progress is ignored. A start from the TAP during the sweep after a core reset is kept and runs once the sweep ends.
 
 Resets
 ------
@@ -323,3 +323,10 @@ Resets
      - a BIST run in progress continues
 
 No port accepts a transfer while the logic behind it is in reset. ``egr_valid`` is low during a core reset, ``ahb_hreadyout`` is high and no transfer is taken during an ``hclk`` reset, and ``tdm_valid`` is ignored during a highway reset.
+
+Every reset is released through a two-stage synchronizer, so the logic behind a port leaves reset at the second rising edge of its clock after the reset port rises. The first cycle after the reset ends is the one that follows that edge.
+
+- AHB: a master must keep ``ahb_htrans`` at IDLE until then. An address phase sampled at the first or second edge is ignored and answered as IDLE.
+- TAP: ``jtag_tms`` is ignored at those two edges, so the TAP stays in Test-Logic-Reset.
+- Highway: the capture registers at the pins have no reset, so a codeword at the first edge after the release is kept. It is then discarded as usual if it comes before the first slot 0.
+- Core: the partitions' sweep follows, and core-ready rises only after it.
