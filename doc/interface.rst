@@ -148,7 +148,7 @@ Handshakes
 Because both sides register the ports, every handshake across the partition boundary uses one-cycle pulses and a ready level that grants permission ahead.
 
 - Codewords: the dealer pulses ``cw_valid`` for one cycle per codeword, with its fields, and only in a cycle in which ``cw_ready`` is high. The partition takes every codeword sent so. ``cw_ready`` is low during reset, the initialisation sweep, BIST and the sweep after it.
-- Decisions: the partition pulses ``dec_valid`` for one cycle per decision, and only in a cycle that follows one in which ``dec_ready`` was high. The top must take every decision sent so. Decisions of one slot leave in frame order.
+- Decisions: the partition pulses ``dec_valid`` for one cycle per decision, and only in a cycle two cycles after one in which ``dec_ready`` was high, because both ends register the port. The top must take every decision sent so, so it drops ``dec_ready`` while it can still take three more. Decisions leave at most every other cycle, and those of one slot in frame order.
 - Registers: the top pulses ``reg_req`` for one cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``. The partition answers with a one-cycle ``reg_ack``, with ``reg_rdata`` valid in that cycle for a read and 0 for a write. The top sends no new request before the acknowledge. The acknowledge comes within 64 cycles, later only while a write is held (below).
 - BIST: ``bist_start`` is a one-cycle pulse. ``bist_done`` falls within two cycles of it and rises when the run and the sweep after it have ended. ``bist_fail`` is cleared at the start and is stable from at least one cycle before ``bist_done`` rises until the next start.
 
