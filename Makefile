@@ -1,0 +1,34 @@
+# Thunderbird-PRX build and checks. Results go to build/, which may be a link.
+
+.DEFAULT_GOAL := help
+SIGNOFF ?= signoff
+
+include flow/flow.mk
+include tests/checks.mk
+
+.PHONY: help test ci model-test bench mutants early signoff
+
+help:
+	@echo "make test      model tests, bench and mutants on RTL (what CI runs first)"
+	@echo "make ci        everything CI runs: test, partition placement, early sign-off, floorplan check"
+	@echo "make part-place / top-place   the flow through placement"
+	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command"
+
+# FUNCTION
+model-test:
+	python3 -m pytest -q tests
+
+bench:
+	$(SIGNOFF) run signoff/prx_top.toml --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) run signoff/prx_top.toml --only lock,design,bench,mutants
+
+# EARLY SIGN-OFF ON THE PLACED PARTITION AND THE SYNTHESISED TOP
+early: part-place top-synth
+	$(SIGNOFF) run signoff/prx_part.toml --early $(PART_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/prx_top.toml --early $(TOP_RESULTS)/1_synth.v
+
+test: mutants model-test
+
+ci: mutants ci-place early part-check model-test
