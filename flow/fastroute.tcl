@@ -1,0 +1,9 @@
+# GLOBAL ROUTING LAYERS
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Crowded Metal2 slows the detailed router most, so Metal2 and Metal3 keep
+# more of their capacity in reserve than the upper layers.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,104 @@
+PRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PRX_ROOT
+
+# RTL FOLDERS
+PRX_PART_RTL ?= $(PRX_ROOT)/rtl/part
+PRX_TOP_RTL ?= $(PRX_ROOT)/rtl/top
+export PRX_PART_RTL PRX_TOP_RTL
+
+# One run at a time on eight threads, since the machine is shared.
+FLOW_CORES = 8
+FLOW_BUILD = $(PRX_ROOT)/build/flow
+ORFS = $(MAKE) --no-print-directory -C $(PRX_ROOT) -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES)
+PART_FLOW = $(ORFS) DESIGN_CONFIG=$(PRX_ROOT)/flow/prx_part.mk WORK_HOME=$(FLOW_BUILD)/prx_part
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PRX_ROOT)/flow/prx_top.mk WORK_HOME=$(FLOW_BUILD)/prx_top
+PART_RESULTS = $(FLOW_BUILD)/prx_part/results/ihp-sg13g2/prx_part/base
+TOP_RESULTS = $(FLOW_BUILD)/prx_top/results/ihp-sg13g2/prx_top/base
+
+.PHONY: part-synth part-floorplan part-place part-timing part-abstract part-check part-check-bad
+.PHONY: top-synth top-floorplan top-place top-timing top-check ci-place flow-clean part-orfs top-orfs part-picture top-picture
+
+# PARTITION
+# The synthesised netlist is also kept as 1_synth.v, the name sign-off reads.
+part-synth:
+	$(PART_FLOW) synth
+	cp -p $(PART_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_synth.v
+
+part-floorplan:
+	$(PART_FLOW) floorplan
+
+part-place:
+	$(PART_FLOW) place
+	cp -p $(PART_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_synth.v
+
+# Timing of the placed database, or of the stage that PRX_STAGE names
+part-timing:
+	$(PART_FLOW) run RUN_SCRIPT=$(PRX_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_timing
+
+part-check: part-place
+	python3 $(PRX_ROOT)/flow/check_floorplan.py --level prx_part --results $(PART_RESULTS)
+
+# Placement abstract of the partition for the top, until it is routed. Each
+# corner's view is written in a session of its own: with several corners
+# loaded, every view gets the slow corner's clock-to-output.
+PART_ABSTRACT = $(PART_RESULTS)/prx_part.lef $(foreach corner,typ slow fast,$(PART_RESULTS)/prx_part_$(corner).lib)
+
+part-abstract: part-place $(PART_ABSTRACT)
+
+$(PART_ABSTRACT) &: $(PART_RESULTS)/3_place.odb
+	$(foreach corner,typ slow fast,$(PART_FLOW) ABSTRACT_SOURCE=3_place CORNERS=$(corner) do-generate_abstract &&) true
+
+$(PART_RESULTS)/3_place.odb:
+	$(PART_FLOW) place
+
+# TOP
+top-synth: part-abstract
+	$(TOP_FLOW) synth
+	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+
+top-floorplan: part-abstract
+	$(TOP_FLOW) floorplan
+
+top-place: part-abstract
+	$(TOP_FLOW) place
+	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+
+top-timing:
+	$(TOP_FLOW) run RUN_SCRIPT=$(PRX_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_timing
+
+top-check: top-place
+	python3 $(PRX_ROOT)/flow/check_floorplan.py --level prx_top --results $(TOP_RESULTS)
+
+# CI
+ci-place:
+	bash $(PRX_ROOT)/flow/ci_place.sh
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/prx_part $(FLOW_BUILD)/prx_top
+
+# Any stock step, for reruns from a changed stage: make part-orfs STEP=do-2_4_floorplan_pdn
+part-orfs:
+	$(PART_FLOW) $(STEP)
+
+top-orfs:
+	$(TOP_FLOW) $(STEP)
+
+# The floorplan check must fail on a placed partition broken in each way it
+# judges, and on settings that leave the targets.
+part-check-bad:
+	@python3 $(PRX_ROOT)/flow/check_floorplan.py --level prx_part --results $(PART_RESULTS) \
+	  --settings $(PRX_ROOT)/tests/cases/floorplan_bad/settings.mk \
+	  --edit $(PRX_ROOT)/tests/cases/floorplan_bad/edit.tcl > $(FLOW_BUILD)/check_floorplan_bad.log; \
+	  status=$$?; cat $(FLOW_BUILD)/check_floorplan_bad.log; \
+	  for item in settings macros grid keep-outs pins scan; do \
+	    grep -q "^FAIL $$item:" $(FLOW_BUILD)/check_floorplan_bad.log || { echo "the check missed the broken $$item"; exit 1; }; \
+	  done; \
+	  test $$status -eq 1
+
+# LAYOUT PICTURES
+# The GUI draws off screen, wide enough for the cells to show, and the picture
+# is then shrunk for runs/.
+part-picture top-picture: %-picture:
+	PRX_IMAGE_DB=$(FLOW_BUILD)/prx_$*/results/ihp-sg13g2/prx_$*/base/3_place.odb PRX_IMAGE=$(FLOW_BUILD)/prx_$*_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(PRX_ROOT)/flow/save_layout.tcl
+	convert $(FLOW_BUILD)/prx_$*_placed.png -resize 640x -colors 16 PNG8:$(PRX_ROOT)/runs/prx_$*_placed.png

@@ -1,0 +1,12 @@
+# TIMING REPAIR AFTER THE TREE
+# Port budgets count from the built tree's mean arrival, so the constraints
+# are read again with the tree in place, and timing is repaired only then.
+# The flow's copy of the constraints is gone by this stage, so the path comes
+# from PRX_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(PRX_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+global_connect
+estimate_parasitics -placement
