@@ -61,10 +61,11 @@ foreach {launch capture} {
 }
 
 # RESETS
-# Each reset is asserted asynchronously and released through its own
-# synchronizer, so its port is bounded like a crossing rather than given an
-# input delay.
-set reset_ports [get_ports {core_rst_n ahb_hresetn tdm_rst_n jtag_trst_n}]
+# The core and highway resets are asserted asynchronously and released through
+# their own synchronizers, so their ports are bounded like crossings rather
+# than given an input delay. The AHB and TAP resets are released in step with
+# their clocks and take their interfaces' input delays below.
+set reset_ports [get_ports {core_rst_n tdm_rst_n}]
 set_max_delay 8.47 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
@@ -77,7 +78,7 @@ if {$sdc_mode eq "shift"} {
 } else {
   set ahb_budget 6.8
 }
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq}]
 set_input_delay {*}$hclk_clock -max $ahb_budget $ahb_inputs
 set_input_delay {*}$hclk_clock -min 0.0 $ahb_inputs
@@ -112,8 +113,8 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {egr_valid egr_data* egr_cal
 # next rising edge, so its budget counts against the rising edge as usual.
 set tck_clock [at_mean_arrival tck]
 set jtag_budget [expr {0.4 * $tck_period}]
-set_input_delay {*}$tck_clock -max $jtag_budget [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}$tck_clock -min 0.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay {*}$tck_clock -max $jtag_budget [get_ports {jtag_trst_n jtag_tms jtag_tdi}]
+set_input_delay {*}$tck_clock -min 0.0 [get_ports {jtag_trst_n jtag_tms jtag_tdi}]
 set_output_delay {*}$tck_clock -max $jtag_budget [get_ports jtag_tdo]
 set_output_delay {*}$tck_clock -min 0.0 [get_ports jtag_tdo]
 

@@ -63,7 +63,7 @@ Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load.
 Resets
 ------
 
-Each domain's reset is active low, asserted asynchronously and released inside the block through a two-stage synchronizer. A domain's logic leaves reset at the second rising edge of its clock after the reset port rises, so masters must wait that long before their first transfer. The clock must run while its reset is released. In ``test_mode`` the synchronizers are bypassed.
+Each domain's reset is active low and asserted asynchronously. The core and highway resets are released inside the block through two-stage synchronizers. The AHB reset must be released in step with ``ahb_hclk``, as AHB-Lite requires, and the TAP reset with ``jtag_tms`` high, because the block takes both directly and times their release against their clocks. The clock must run while its reset is released. In ``test_mode`` the synchronizers are bypassed.
 
 Power
 -----

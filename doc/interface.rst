@@ -324,9 +324,10 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. ``egr_valid`` is low during a core reset, ``ahb_hreadyout`` is high and no transfer is taken during an ``hclk`` reset, and ``tdm_valid`` is ignored during a highway reset.
 
-Every reset is released through a two-stage synchronizer, so the logic behind a port leaves reset at the second rising edge of its clock after the reset port rises. The first cycle after the reset ends is the one that follows that edge.
+The core and highway resets are released through two-stage synchronizers, so the logic behind them leaves reset at the second rising edge of its clock after the port rises. The AHB and TAP resets are taken directly, because AHB-Lite releases HRESETn in step with HCLK and IEEE 1149.1 releases TRST* with TMS high, and their release is timed against their clocks.
 
-- AHB: a master must keep ``ahb_htrans`` at IDLE until then. An address phase sampled at the first or second edge is ignored and answered as IDLE.
-- TAP: ``jtag_tms`` is ignored at those two edges, so the TAP stays in Test-Logic-Reset.
+- AHB: a transfer whose address phase is sampled at the first rising edge of ``ahb_hclk`` after ``ahb_hresetn`` rises is taken. A transfer that needs the core gets ERROR until core-ready rises.
+- TAP: the first rising edge of ``jtag_tck`` after ``jtag_trst_n`` rises already follows ``jtag_tms``.
 - Highway: the capture registers at the pins have no reset, so a codeword at the first edge after the release is kept. It is then discarded as usual if it comes before the first slot 0.
+- A core reset zeroes ``DISCARDS`` when its clear reaches the highway side. Codewords discarded from then on are counted, those of the reset's own cycles included. Codewords already in the FIFO when it is cleared are lost without being counted.
 - Core: the partitions' sweep follows, and core-ready rises only after it.

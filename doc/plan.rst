@@ -45,7 +45,7 @@ We derive the rates as follows.
 Resets
 ~~~~~~
 
-Each domain has an active-low reset: ``core_rst_n``, ``ahb_hresetn``, ``tdm_rst_n`` and ``jtag_trst_n``. Each is asserted asynchronously in its own domain and released through ``prx_reset_sync``. In ``test_mode`` the synchronizers are bypassed so that scan controls every reset from its port. What each reset alone does, and what the other domains see, is in the interface specification.
+Each domain has an active-low reset: ``core_rst_n``, ``ahb_hresetn``, ``tdm_rst_n`` and ``jtag_trst_n``. Each is asserted asynchronously in its own domain. The core and highway resets are released through ``prx_reset_sync``. The AHB and TAP resets are taken directly, because their standards release them in step with their clocks and let a transfer start in the first cycle after. In ``test_mode`` the synchronizers are bypassed so that scan controls every reset from its port. What each reset alone does, and what the other domains see, is in the interface specification.
 
 A reset of one domain never asserts asynchronously into the flops of another. Where a structure spans two domains (the ingress FIFO, the register bridge), the other domain's reset is passed through a synchronizer and acts synchronously there, and the pointer or handshake synchronizers are two stages longer than the reset's synchronizer, so that the block on the far side acts before the cleared pointer arrives.
 

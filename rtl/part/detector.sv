@@ -107,14 +107,17 @@ module detector (
     end
   end
 
+  // Each phase is selected by a compare rather than a variable index, so
+  // that every reader of the RTL sees the same constant-select muxes.
   always_comb begin
-    counts_next = counts;
-    counts_next[3*phase +: 3] = phase_next;
-    flags_next = flags;
-    if (phase_next == 3'd7) begin
-      flags_next[phase] = 1'b1;
-    end else if (phase_next <= 3'd3) begin
-      flags_next[phase] = 1'b0;
+    for (int h = 0; h < 6; h++) begin
+      counts_next[3*h +: 3] = (phase == 3'(h)) ? phase_next : counts[3*h +: 3];
+      flags_next[h] = flags[h];
+      if (phase == 3'(h) && phase_next == 3'd7) begin
+        flags_next[h] = 1'b1;
+      end else if (phase == 3'(h) && phase_next <= 3'd3) begin
+        flags_next[h] = 1'b0;
+      end
     end
   end
 

@@ -41,9 +41,12 @@ module tap_window #(
   logic        head_clk;
   logic        previous_clk;
 
+  // A byte compare rather than a variable index, so that every reader of the
+  // RTL sees the same constant-select muxes.
   always_comb begin
-    substituted = line_word;
-    substituted[8*head_byte +: 8] = new_code;
+    for (int b = 0; b < 8; b++) begin
+      substituted[8*b +: 8] = (head_byte == 3'(b)) ? new_code : line_word[8*b +: 8];
+    end
   end
 
   prx_clock_gate u_head_gate (

@@ -66,19 +66,12 @@ module prx_top (
     .rst_n_out (tdm_reset_n)
   );
 
-  prx_reset_sync u_hclk_reset (
-    .clk       (ahb_hclk),
-    .rst_n_in  (ahb_hresetn),
-    .test_mode (test_mode),
-    .rst_n_out (hclk_reset_n)
-  );
-
-  prx_reset_sync u_tck_reset (
-    .clk       (jtag_tck),
-    .rst_n_in  (jtag_trst_n),
-    .test_mode (test_mode),
-    .rst_n_out (tck_reset_n)
-  );
+  // AHB-Lite releases HRESETn in step with HCLK and lets a master start a
+  // transfer in the first cycle after, so the slave takes the port reset
+  // directly and its release is timed against hclk. The same holds for TRST*
+  // at the TAP, which IEEE 1149.1 releases with TMS high.
+  assign hclk_reset_n = ahb_hresetn;
+  assign tck_reset_n = jtag_trst_n;
 
   // INGRESS
   logic        core_ready;

@@ -36,6 +36,8 @@ module tdm_ingress (
   logic [15:0] discard_count;
   logic [15:0] discard_next;
   logic       count_load;
+  logic       clear_seen;
+  logic       clear_start;
   logic       count_clk;
   logic       frame_load;
   logic       frame_clk;
@@ -88,9 +90,20 @@ module tdm_ingress (
 
   // DISCARD COUNT
   // The count is kept in binary and its Gray code is registered, so the core
-  // domain sees one bit change per discarded codeword.
-  assign discard_next = fifo_clear ? 16'd0 : discard_count + 16'd1;
-  assign count_load = discard | fifo_clear;
+  // domain sees one bit change per discarded codeword. A clear from the core
+  // lasts several cycles, so only its first cycle zeroes the count and the
+  // codewords discarded during the rest of it are counted.
+  always_ff @(posedge tdm_clk or negedge tdm_rst_n) begin
+    if (!tdm_rst_n) begin
+      clear_seen <= 1'b0;
+    end else begin
+      clear_seen <= fifo_clear;
+    end
+  end
+
+  assign clear_start = fifo_clear & ~clear_seen;
+  assign discard_next = (clear_start ? 16'd0 : discard_count) + 16'(discard);
+  assign count_load = discard | clear_start;
 
   prx_clock_gate u_count_gate (
     .clk         (tdm_clk),
