@@ -1,0 +1,95 @@
+include = "signoff/prx_top.limits.toml"
+design = "designs/prx_top.json"
+
+[files]
+synth = "build/flow/prx_top/results/ihp-sg13g2/prx_top/base/1_synth.v"
+odb = "build/flow/prx_top/results/ihp-sg13g2/prx_top/base/6_final.odb"
+gds = "build/flow/prx_top/results/ihp-sg13g2/prx_top/base/6_final.gds"
+
+# MACROS
+# The SRAMs use the bench's own functional model, which also loads the workload's preload images.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/prx_sram_model.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/prx_sram_model.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "prx_part"
+lef = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/prx_part.lef"
+gds = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/6_final.gds"
+lib = { slow = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/prx_part_slow.lib", typical = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/prx_part_typ.lib", fast = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/prx_part_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/prx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prx_top.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/prx_top.mbist.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tdm_rst_n"]
+reason = "each port reset is asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held at 0 in the functional and BIST modes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.write_gray*", "u_ingress_fifo.read_gray*", "u_tdm_ingress.discard_gray*"]
+reason = "Gray-coded FIFO pointers and discard count, each bit synchronized into the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.clear_request*", "u_ingress_fifo.tdm_clear*", "u_mbist_ctrl.core_ready*", "u_prx_regs.core_ready*"]
+reason = "FIFO clear handshake and the core-ready bit into the highway and hclk domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request*", "u_reg_bridge.acknowledge*", "u_reg_bridge.core_idle*", "u_prx_regs.irq*"]
+reason = "register bridge handshake, its core-idle bit and the interrupt level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.start_tap*", "u_mbist_ctrl.mbist_done*", "u_mbist_ctrl.done*"]
+reason = "BIST start from the TAP and the done bit back into tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.entry*"]
+reason = "FIFO words, read only once the synchronized write pointer covers them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.*address*", "u_reg_bridge.*write_data*", "u_reg_bridge.*read_data*", "u_reg_bridge.*write_flag*"]
+reason = "bridge request and response fields, held from the request toggle until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail*"]
+reason = "fail bits settle a cycle before done rises and are captured by the TAP only with done"
+
+# POWER
+[power]
+workload = "test=workload,preload=preload,preload_ns=6000"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
