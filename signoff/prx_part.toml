@@ -29,6 +29,16 @@ sdc = ["constraints/prx_part.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/prx_part.mbist.sdc"]
 
+# PORT BUDGETS
+# Every partition port is registered at its pin, so each side of the
+# boundary gets 40% of the period and the wires between them the rest.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
