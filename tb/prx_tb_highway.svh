@@ -87,7 +87,8 @@ initial begin
         fork
           automatic int cycles = int'(word[11:0]);
           automatic int ahb_phase = int'(word[15:12]);
-          core_reset_in_traffic(cycles, ahb_phase);
+          automatic bit ahb_write = word[16];
+          core_reset_in_traffic(cycles, ahb_phase, ahb_write);
         join_none
       end
       default: fail($sformatf("highway script word %0d: unknown operation %0d", i, word[31:28]));

@@ -105,7 +105,7 @@ task automatic run_step(logic [103:0] entry);
     STEP_BIST_TAP: tap_bist_start();
     STEP_BIST_AHB: ahb_write(REG_MBIST_CTRL, 32'd1);
     STEP_BIST_WAIT: bist_wait_step(data[17:0]);
-    STEP_FIGURES: figures_step(data[0]);
+    STEP_FIGURES: figures_step();
     STEP_DRAIN: egress_wait_drained(int'(data));
     STEP_AHB_BUSY: begin
       ahb_busy_on = data[0];
@@ -165,7 +165,9 @@ endtask
 // Asserted between codewords, optionally while an AHB transfer waits on the core, and
 // released just after a codeword goes out, so that codeword is taken in the first
 // tdm_clk cycle after the reset. An AHB access to a core register follows at once.
-task automatic core_reset_in_traffic(int cycles, int ahb_phase);
+// The waiting transfer is a read of PASSES, or a write of CTRL that the run reads
+// back as 0 once the core is ready, since the reset must not let it land late.
+task automatic core_reset_in_traffic(int cycles, int ahb_phase, bit ahb_write);
   int          waiting_tag;
   int          first_tag;
   ahb_request_t request;
@@ -174,7 +176,8 @@ task automatic core_reset_in_traffic(int cycles, int ahb_phase);
 
   waiting_tag = -1;
   if (ahb_phase > 0) begin
-    waiting_tag = ahb_push(ahb_make(1'b0, partition_register(ahb_phase % 4, 10'h203), 32'd0));
+    if (ahb_write) waiting_tag = ahb_push(ahb_make(1'b1, REG_CTRL, 32'h0000_0103));
+    else waiting_tag = ahb_push(ahb_make(1'b0, partition_register(ahb_phase % 4, 10'h203), 32'd0));
     while (!(ahb_data_busy && ahb_data_tag == waiting_tag)) @(ahb_tick);
     repeat (ahb_phase - 1) @(posedge ahb_hclk);
     #3;
@@ -329,23 +332,39 @@ task automatic bist_wait_step(logic [17:0] expected_fails);
 endtask
 
 // FIGURES
-task automatic figures_step(bit check_limits);
+// Every partition runs the same pass schedule, so after traffic through all four
+// their monitors must agree. A partition whose monitor never moved reads 0.
+task automatic figures_step();
   logic [31:0] value;
-  int          pass_cycles;
-  int          latency;
-  pass_cycles = 0;
-  latency = 0;
+  int          pass_cycles [4];
+  int          latency [4];
+  int          longest_pass;
+  int          longest_latency;
+  longest_pass = 0;
+  longest_latency = 0;
   for (int p = 0; p < 4; p++) begin
     ahb_read(partition_register(p, 10'h200), value);
-    if (int'(value[7:0]) > pass_cycles) pass_cycles = int'(value[7:0]);
+    pass_cycles[p] = int'(value[7:0]);
     ahb_read(partition_register(p, 10'h201), value);
-    if (int'(value[7:0]) > latency) latency = int'(value[7:0]);
+    latency[p] = int'(value[7:0]);
+    if (pass_cycles[p] > longest_pass) longest_pass = pass_cycles[p];
+    if (latency[p] > longest_latency) longest_latency = latency[p];
   end
-  $display("FIGURE pass_cycles %0d", pass_cycles);
-  $display("FIGURE decision_latency %0d", latency);
-  if (pass_cycles == 0 || latency == 0) fail("PASS_MAX or LAT_MAX read 0 after traffic");
-  if (check_limits && (pass_cycles > 44 || latency > 28)) begin
-    fail($sformatf("pass of %0d cycles or latency of %0d cycles, limits 44 and 28", pass_cycles, latency));
+  $display("FIGURE pass_cycles %0d", longest_pass);
+  $display("FIGURE decision_latency %0d", longest_latency);
+  for (int p = 0; p < 4; p++) begin
+    if (pass_cycles[p] == 0 || latency[p] == 0) begin
+      fail($sformatf("partition %0d: PASS_MAX %0d, LAT_MAX %0d after traffic, neither may read 0",
+                     p, pass_cycles[p], latency[p]));
+    end
+    if (pass_cycles[p] > 44 || latency[p] > 28) begin
+      fail($sformatf("partition %0d: pass of %0d cycles or latency of %0d cycles, limits 44 and 28",
+                     p, pass_cycles[p], latency[p]));
+    end
+    if (pass_cycles[p] != pass_cycles[0] || latency[p] != latency[0]) begin
+      fail($sformatf("partition %0d: PASS_MAX %0d and LAT_MAX %0d, partition 0 reads %0d and %0d",
+                     p, pass_cycles[p], latency[p], pass_cycles[0], latency[0]));
+    end
   end
 endtask
 
@@ -461,6 +480,24 @@ task automatic bus_checks_step();
     tags[7] = ahb_push(request);
     ahb_wait(tags[7], data, resp);
   end
+
+  // core and hclk registers interleaved, so wait states meet zero-wait transfers
+  for (int k = 0; k < 8; k++) begin
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    address = k[0] ? (k[1] ? REG_STATUS : REG_ID) : (k[2] ? partition_register(k >> 1, 10'h204) : REG_CTRL);
+    value = k[0] ? (k[1] ? 32'h0000_0001 : 32'h5052_5801) : 32'h0000_0003;
+    mask = k[0] ? (k[1] ? 32'h0000_0001 : 32'hFFFF_FFFF) : 32'h0000_0007;
+    if (k == 0) tags[5] = ahb_push(ahb_make(1'b1, REG_CTRL, 32'h0000_0003));
+    request = ahb_make(1'b0, address, 32'd0);
+    request.check = 1'b1;
+    request.expect_data = value;
+    request.expect_mask = mask;
+    tags[6] = ahb_push(request);
+  end
+  tags[7] = ahb_push(ahb_make(1'b1, REG_CTRL, 32'h0000_0000));
+  ahb_wait(tags[7], data, resp);
 endtask
 
 // HOST WRITES DURING A PASS

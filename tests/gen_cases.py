@@ -159,8 +159,8 @@ class Case:
         self.highway.append(HW_TDM_RESET << 28 | cycles)
         self.chip.tdm_reset()
 
-    def core_reset(self, cycles, ahb_phase):
-        self.highway.append(HW_CORE_RESET << 28 | ahb_phase << 12 | cycles)
+    def core_reset(self, cycles, ahb_phase, ahb_write=False):
+        self.highway.append(HW_CORE_RESET << 28 | ahb_write << 16 | ahb_phase << 12 | cycles)
         self.chip.core_reset()
 
     def mark(self, wait=True):
@@ -232,6 +232,13 @@ def setup(case, calls, length_code, **enable):
     case.enable(calls, **enable)
 
 
+def monitors(case):
+    """Pass and latency monitors of every partition, and the passes each one served."""
+    case.step(STEP_FIGURES)
+    for p in range(4):
+        case.read(partition_register(p, 0x203))
+
+
 # WORKLOAD
 
 @functools.lru_cache(maxsize=None)
@@ -299,9 +306,11 @@ def workload():
     case.step(STEP_AHB_BUSY, 0)
     case.step(STEP_DRAIN, 2000)
     case.step(STEP_MARK_TIME, 1)
-    case.step(STEP_FIGURES, 0)
-    for p in range(4):
-        case.read(partition_register(p, 0x203))
+    monitors(case)
+
+    # octet counts, which every pass reads and writes back beside the host's background reads
+    for call in range(240):
+        case.read(state_word(call, model.COUNT))
     case.save()
 
 
@@ -371,19 +380,151 @@ def regmap():
     for frame in range(10):
         if frame in (4, 8):
             case.quiet()
-            case.step(STEP_FIGURES, 1)
+            monitors(case)
             for p in range(4):
                 case.read(partition_register(p, 0x200), 0, 0xFF)
                 case.read(partition_register(p, 0x201), 0, 0xFF)
-                case.read(partition_register(p, 0x203))
             for call in traffic:
                 for word in range(8):
                     case.read(state_word(call, word))
         case.frame(list(range(16)), frame % 24)
         case.idle(16)
-    case.quiet()
+    saturation(case, list(range(160, 176)), 2)
     case.step(STEP_DRAIN, 3000)
     case.save()
+
+
+# EQUALIZER LIMITS
+# Each round restarts the calls, so the taps are the unit pulse, and then sets the
+# step, history and shaping words before each of two passes. The first pass lands u
+# a few LSBs either side of +32767 or -32768. Its update, with a forced e_prev, sets
+# the taps that put the second pass's y beyond or at a limit, or its filter sum
+# within four LSBs of a rounding step.
+TARGETS = ("high", "low", "high edge", "low edge", "step up", "step down", "step up", "step down")
+
+
+def pass_inputs(case, call):
+    """Law, taps and the next pass's regressor of a call, from the model."""
+    part = case.chip.partitions[call & 3]
+    slot = call >> 2
+    law = case.chip.host_read(call, model.CONTROL) >> 1 & 1
+    history = case.chip.host_read(call, model.HISTORY)
+    line = part.read_line(slot)
+    regressor = [model.EXPAND[law][line[(history - k) & 63]] for k in range(1, 65)]
+    return law, part.read_coefs(slot), regressor
+
+
+def filter_sum(coefs, samples):
+    return sum(c * x for c, x in zip(coefs, samples))
+
+
+def hits(target, total):
+    """total is the filter sum plus the rounding constant."""
+    raw = total >> 14
+    if target == "high":
+        return raw >= 32768 + 64
+    if target == "low":
+        return raw <= -32769 - 64
+    if target == "high edge":
+        return 32764 <= raw <= 32771
+    if target == "low edge":
+        return -32772 <= raw <= -32765
+    low = total & 16383
+    if abs(raw) > 24000:
+        return False
+    return low >= 16380 if target == "step up" else low <= 3
+
+
+def plan_first(case, law, coefs, regressor):
+    """Codeword, a and y_prev that put u a few LSBs from a limit, with unit-pulse taps."""
+    rng = case.rng
+    goal = rng.choice((32767, -32768)) + rng.randint(-3, 3)
+    while True:
+        code = rng.randrange(256)
+        a = rng.choice([v for v in range(-128, 128) if v])
+        y = model.sat16((filter_sum(coefs, [model.EXPAND[law][code]] + regressor[:63]) + 8192) >> 14)
+        term = goal - y
+        centre = (128 * term) // a
+        for y_prev in range(centre - 2, centre + 3):
+            if -32768 <= y_prev <= 32767 and (a * y_prev) >> 7 == term:
+                return code, a, y_prev, y
+
+
+def plan_second(case, target, law, coefs, regressor, first_code):
+    """Step size, forced e_prev and codeword for the second pass, and its y."""
+    rng = case.rng
+    codes = list(range(256))
+    for _ in range(20000):
+        mu = rng.randrange(0x0400, 0x10000)
+        e_prev = rng.randrange(-32768, 32768)
+        if target in ("high", "low"):
+            e_prev = rng.choice((-1, 1)) * rng.randrange(16384, 32768)
+        taps = model.update(coefs, e_prev, mu, 1, regressor)
+        rest = filter_sum(taps[1:], [model.EXPAND[law][first_code]] + regressor[:62]) + 8192
+        rng.shuffle(codes)
+        for code in codes:
+            total = rest + taps[0] * model.EXPAND[law][code]
+            if hits(target, total):
+                return mu, e_prev, code, model.sat16(total >> 14)
+    raise RuntimeError("no inputs reach the target %s" % target)
+
+
+def plan_term(case, target, y, y_prev):
+    """Shaping coefficient of the second pass: the term's sign against the limit that y took."""
+    rng = case.rng
+    while True:
+        a = rng.randrange(-128, 128)
+        term = (a * y_prev) >> 7
+        if target == "high" and term > 0:
+            continue
+        if target == "low" and term < 0:
+            continue
+        if target.startswith("step") and abs(y + term) > 30000:
+            continue
+        return a
+
+
+def saturation(case, calls, rounds):
+    mframe = 0
+    for r in range(rounds):
+        case.quiet()
+        for call in calls:
+            case.host_write(call, model.CONTROL, control_word(law=call >> 2 & 1, restart=(r + 1) & 3))
+        case.frame(calls, mframe)
+        mframe += 1
+
+        # first pass: u at a limit
+        case.quiet()
+        plans = {}
+        for call in calls:
+            target = TARGETS[(4 * r + (call >> 2) + 2 * (call & 3)) % len(TARGETS)]
+            law, coefs, regressor = pass_inputs(case, call)
+            code, a, y_prev, y = plan_first(case, law, coefs, regressor)
+            mu, e_prev, second_code, second_y = plan_second(case, target, law, coefs, regressor, code)
+            second_a = plan_term(case, target, second_y, y)
+            plans[call] = (code, second_code, mu, second_a, second_y)
+            history = case.chip.host_read(call, model.HISTORY)
+            case.host_write(call, model.STEP, step_word(mu, a))
+            case.host_write(call, model.SHAPING, y_prev & 0xFFFF)
+            case.host_write(call, model.HISTORY, history & 0xFFFF | (e_prev & 0xFFFF) << 16)
+        for call in calls:
+            case.codeword(call, plans[call][0], mframe)
+        mframe += 1
+
+        # second pass: y at or beyond a limit, or the sum beside a rounding step
+        case.quiet()
+        for call in calls:
+            case.read(state_word(call, model.HISTORY))
+            case.host_write(call, model.STEP, step_word(plans[call][2], plans[call][3]))
+        for call in calls:
+            case.codeword(call, plans[call][1], mframe)
+            assert model.signed(case.chip.host_read(call, model.SHAPING), 16) == plans[call][4]
+        mframe += 1
+        case.quiet()
+        for call in calls:
+            case.read(state_word(call, model.HISTORY))
+            case.read(state_word(call, model.SHAPING))
+    monitors(case)
 
 
 # HOST WRITES DURING A PASS
@@ -515,7 +656,7 @@ def resets():
 
     run(4)
 
-    # core reset alone, three times, each with an AHB read waiting on the core
+    # core reset alone, three times, each with an AHB read or write waiting on the core
     for ahb_phase in (1, 2, 3):
         case.frame([0, 1, 2, 3], mframe)
         # the last codewords before the reset may or may not be decided
@@ -524,7 +665,7 @@ def resets():
         case.optional = False
         mframe = (mframe + 1) % 24
         case.idle(8)
-        case.core_reset(40, ahb_phase)
+        case.core_reset(40, ahb_phase, ahb_phase != 1)
         case.idle(24)
         for slot in range(8):
             case.codeword(slot, case.rng.randrange(256), mframe)
@@ -535,6 +676,9 @@ def resets():
         # Whether a core reset clears DISCARDS is open, so only the first is compared.
         if ahb_phase == 1:
             case.read(REG_DISCARDS, case.chip.discards, 0xFFFF)
+        case.read(REG_CTRL)
+        for p in range(4):
+            case.read(partition_register(p, 0x204))
         configure()
         run(4)
     case.quiet()
@@ -604,9 +748,18 @@ def bist():
     case.chip.core_ready = False
     # March C- with its sweep lasts at least 5,700 cycles, past these four frames
     run(4)
+
+    # Traffic to calls that stay disabled goes on past the rise of core-ready, so
+    # codewords arrive in the first cycles that it allows. Each one is a pass or a
+    # discard, whichever side of the rise it falls.
+    case.mark(False)
+    case.step(STEP_BIST_WAIT, 0)
+    for _ in range(16):
+        case.frame(range(8, 16), mframe)
+        mframe = (mframe + 1) % 24
     window = case.codewords - start
     case.mark(True)
-    case.step(STEP_BIST_WAIT, 0)
+    case.step(STEP_WAIT_READY, 100)
     case.chip.core_ready = True
     case.step(STEP_ACCOUNT_CHECK, window)
     case.write(REG_CTRL, 2)
@@ -660,13 +813,13 @@ def heads():
     for frame in range(4):
         case.quiet()
         if frame > 0:
-            case.step(STEP_FIGURES, 1)
+            monitors(case)
         for call in calls:
             history = case.chip.host_read(call, model.HISTORY)
             case.host_write(call, model.HISTORY, history & ~63 | ((9 * (call >> 2) + 5 * frame) & 63))
         case.frame(calls, frame)
     case.quiet()
-    case.step(STEP_FIGURES, 1)
+    monitors(case)
     case.step(STEP_DRAIN, 2000)
 
     # stuck bits in the other half of the SRAMs from FAULT_NS_HEADS on
