@@ -28,13 +28,12 @@ Closed:
 
 - Specification (doc/plan.rst, doc/pass_schedule.rst), interface specification (doc/interface.rst), design review table (doc/design_review.rst), integration notes (doc/integration.rst), floorplan derivation (doc/floorplan.rst).
 - Bit-exact reference model (model/prx_model.py) with its self-test and pytest cases.
-- RTL of both levels. The self-checking bench passes all seven runs on RTL (`signoff run signoff/prx_top.toml --only lock,design,bench`). Coverage is 96.3% of lines and 94.8% of branches.
+- RTL of both levels. The self-checking bench passes all seven runs on RTL (`signoff run signoff/prx_top.toml --only lock,design,bench`). Coverage is 96.5% of lines and 95.1% of branches. Mutants: 27 of 30 caught over all modules (bar 26) and 15 of 20 in control logic (bar 14). The eight survivors and why no test within the interface contract reaches them are listed in doc/verification.rst.
 - Constraints for `func`, `shift` and `mbist` at both levels, and the flow through placement with our own floorplan, macro and pin placement, power grid and scan scripts.
 - Our own checks: four-state reset simulation (tests/fourstate), scan shift of all 19 chains (tests/scan), and the floorplan and scan settings check (flow/check_floorplan.py), each seen to fail on a planted fault.
 
 Open:
 
-- Mutants: 25 of 30 caught over all modules (bar 26) and 13 of 20 in control logic (bar 14). Better tests for the survivors are being written.
 - Clock trees, routing, GDS, partition abstracts and the full sign-off run of both levels, with gate-level simulation, equivalence, crossings, timing in every mode and corner, power, IR drop, DRC and LVS.
 - Flat timing, insertion and skew, and the summed IR drop by our own scripts.
 - No run brings the ingress FIFO to 9 or 15 entries from the ports, because the framers' contract of one codeword every eight `tdm_clk` cycles cannot fill it. BIST is started at two points of a pass, not at every cycle.
