@@ -10,7 +10,7 @@ include tests/checks.mk
 
 help:
 	@echo "make test      model tests, bench and mutants on RTL (what CI runs first)"
-	@echo "make ci        everything CI runs: test, partition placement, early sign-off, floorplan check"
+	@echo "make ci        everything CI runs: test, partition placement, early sign-off, own checks"
 	@echo "make part-place / top-place   the flow through placement"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command"
 
@@ -22,7 +22,7 @@ bench:
 	$(SIGNOFF) run signoff/prx_top.toml --only lock,design,bench
 
 mutants:
-	$(SIGNOFF) run signoff/prx_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/prx_top.toml --only lock,design,bench,coverage,mutants
 
 # EARLY SIGN-OFF ON THE PLACED PARTITION AND THE SYNTHESISED TOP
 early: part-place top-synth
@@ -31,4 +31,9 @@ early: part-place top-synth
 
 test: mutants model-test
 
-ci: mutants ci-place early part-check model-test
+# Our own checks on RTL and on the placed partition, each with its planted fault
+ci-checks: part-place
+	$(MAKE) fourstate fourstate-bad part-check part-check-bad
+	$(MAKE) scan-part scan-bad SCAN_STAGE=3_place
+
+ci: mutants ci-place early ci-checks model-test
