@@ -204,7 +204,7 @@ The fixed latency runs from the pass's first delay-line read to its registered d
 
 ``LANES`` above four shortens the filter phase to ``ceil(64 / LANES)`` cycles only, because the update phase is bound by one read and one write of a bank per cycle.
 
-We set ``LANES`` to 4. The first syntheses of the partition, before scan, gave the counts below, and four lanes come nearest the plan's 17,000 cells. The plan's estimate was low mainly in the slicer (about 3,200 cells) and the lanes (about 2,100 each). The count stays under the specification's ceiling of 34,000.
+We set ``LANES`` to 4. The cell counts below come from the flow's synthesis step before scan, and the latency and pass length from partition-level trial simulations against the reference model, which are not kept in the repository. Four lanes come nearest the plan's 17,000 cells. The plan's estimate was low mainly in the slicer (about 3,200 cells) and the lanes (about 2,100 each). The count stays under the specification's ceiling of 34,000.
 
 .. list-table::
    :header-rows: 1
