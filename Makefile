@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 include tests/checks.mk
+include tests/targets.mk
 
 .PHONY: help test ci model-test bench mutants early signoff
 
@@ -33,7 +34,7 @@ test: mutants model-test
 
 # Our own checks on RTL and on the placed partition, each with its planted fault
 ci-checks: part-place
-	$(MAKE) fourstate fourstate-bad part-check part-check-bad
+	$(MAKE) fourstate fourstate-bad part-check part-check-bad own-checks-bad
 	$(MAKE) scan-part scan-bad SCAN_STAGE=3_place
 
 ci: mutants ci-place early ci-checks model-test
