@@ -28,7 +28,7 @@ mutants:
 # EARLY SIGN-OFF ON THE PLACED PARTITION AND THE SYNTHESISED TOP
 early: part-place top-synth
 	$(SIGNOFF) run signoff/prx_part.toml --early $(PART_RESULTS)/3_place.odb
-	$(SIGNOFF) run signoff/prx_top.toml --early $(TOP_RESULTS)/1_synth.v
+	$(SIGNOFF) run signoff/prx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 test: mutants model-test
 

@@ -2,7 +2,7 @@ include = "signoff/prx_part.limits.toml"
 design = "designs/prx_part.json"
 
 [files]
-synth = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/1_synth.v"
+synth = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/1_2_yosys.v"
 odb = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/6_final.odb"
 gds = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/6_final.gds"
 

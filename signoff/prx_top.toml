@@ -2,7 +2,7 @@ include = "signoff/prx_top.limits.toml"
 design = "designs/prx_top.json"
 
 [files]
-synth = "build/flow/prx_top/results/ihp-sg13g2/prx_top/base/1_synth.v"
+synth = "build/flow/prx_top/results/ihp-sg13g2/prx_top/base/1_2_yosys.v"
 odb = "build/flow/prx_top/results/ihp-sg13g2/prx_top/base/6_final.odb"
 gds = "build/flow/prx_top/results/ihp-sg13g2/prx_top/base/6_final.gds"
 
