@@ -26,9 +26,17 @@ mutants:
 	$(SIGNOFF) run signoff/prx_top.toml --only lock,design,bench,coverage,mutants
 
 # EARLY SIGN-OFF ON THE PLACED PARTITION AND THE SYNTHESISED TOP
-early: part-place top-synth
+# CI places the partition but does not route it, so the top is synthesised
+# against views written from the placed partition, in a folder of their own.
+CI_VIEWS = $(FLOW_BUILD)/ci_views
+
+early: part-place
+	mkdir -p $(CI_VIEWS)
+	$(foreach corner,typ slow fast,PRX_STAGE=3_place PRX_VIEWS_DIR=$(CI_VIEWS) $(PART_FLOW) CORNERS=$(corner) \
+	  run RUN_SCRIPT=$(PRX_ROOT)/flow/part_views.tcl RUN_LOG_NAME_STEM=ci_views_$(corner) &&) true
+	$(TOP_FLOW) PART_VIEWS=$(CI_VIEWS) WORK_HOME=$(FLOW_BUILD)/ci_top synth
 	$(SIGNOFF) run signoff/prx_part.toml --early $(PART_RESULTS)/3_place.odb
-	$(SIGNOFF) run signoff/prx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run signoff/prx_top.toml --early $(FLOW_BUILD)/ci_top/results/ihp-sg13g2/prx_top/base/1_2_yosys.v
 
 test: mutants model-test
 

@@ -34,7 +34,12 @@ if {$sdc_mode eq "shift"} {
 }
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written without a driving cell, since the model would
+# count the clock port's driver into every arc and the top drives the pins
+# with its own cells.
+if {![info exists sdc_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS

@@ -150,3 +150,11 @@ set_input_delay {*}$hclk_clock -max $hclk_budget -add_delay [get_ports {test_mod
 set_input_delay {*}$hclk_clock -min 0.0 -add_delay [get_ports {test_mode scan_en}]
 set_input_delay {*}$tdm_clock -max $tdm_scan_budget -add_delay [get_ports {test_mode scan_en}]
 set_input_delay {*}$tdm_clock -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+if {$sdc_mode eq "flow"} {
+  # Each of those delays belongs to its own clock's registers. Between clocks
+  # with no common period the timer otherwise picks edges microseconds apart,
+  # and the flow reported misses of 26 ns that repair could not mend.
+  foreach {launch capture} {hclk tdm_clk  tdm_clk hclk  hclk core_clk  tdm_clk core_clk  core_clk hclk  core_clk tdm_clk  hclk tck  tdm_clk tck} {
+    set_false_path -from [get_clocks $launch] -through [get_ports {test_mode scan_en}] -to [get_clocks $capture]
+  }
+}

@@ -190,7 +190,7 @@ The 62 flops on ``jtag_tck`` (the TAP and its reset synchronizer) stay plain and
 Constraints
 -----------
 
-Each level has one SDC body (constraints/prx_part.sdc, constraints/prx_top.sdc) arranged by clock and interface, and one small file per mode that names the mode and reads the body from the project's root: ``func``, ``mbist``, ``shift`` and ``flow``. The flow file is ``func`` with ``scan_en`` and ``test_mode`` left free, so that placement and later repair also see the shift paths. Sign-off's modes hold them by case analysis.
+Each level has one SDC body (constraints/prx_part.sdc, constraints/prx_top.sdc) arranged by clock and interface, and one small file per mode that names the mode and reads the body from the project's root: ``func``, ``mbist``, ``shift`` and ``flow``. The flow file is ``func`` with ``scan_en`` and ``test_mode`` left free, so that placement and later repair also see the shift paths. Sign-off's modes hold them by case analysis. The partition has a fifth file, ``views``, which is ``func`` without the driving cell on the ports. Its timing views are written from it, since the timing model would otherwise count the clock port's buffer into every arc.
 
 - Clocks, uncertainty (0.25 ns setup, 0.05 ns hold), 5% derates on cells and nets, ``sg13g2_buf_4`` on every input and 20 fF on every output.
 - Port budgets count from the clocks' mean arrival (``at_mean_arrival``), so they follow the tree once it is built. The flow reads the constraints again after the tree for that reason (flow/post_cts.tcl).
@@ -235,7 +235,6 @@ flow/check_floorplan.py holds a placed level and the flow's settings to the targ
 Open items
 ----------
 
-- Routing and everything after it have not been run. The partition's tree was built once with the stock settings (runs/006-part-first-tree.rst): setup held at +0.40 ns and hold was repaired, but its register arrivals spread over 0.50 ns, beyond the 0.35 ns that the skew split allows inside a partition.
-- The top is placed against the partition's placement abstract. Its timing at the partition's pins rests on ideal clocks inside the partition and is an estimate.
-- Hold is not repaired before the tree: the fast corner shows -0.22 ns in the partition and -0.78 ns at the top. The top has not been through the tree.
+- The partition is routed, with its tree padded to a spread of 0.27 ns and its views written from the routed database (runs/007-part-routed.rst, doc/clocking.rst). One fanout miss and four SRAM read data pins over their capacitance limit remain.
+- The top was placed again against the routed partition's views, whose pins moved from the placement abstract's. Its trunk and tree are described in doc/clocking.rst.
 - The power grid has not been analysed for drop. The straps' widths and pitches are first choices.

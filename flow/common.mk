@@ -62,9 +62,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PRX_ROOT)/flow/post_cts.tcl
 
-# 30 ps of hold margin covers the difference between the flow's timer and
-# sign-off's extracted one.
-export HOLD_SLACK_MARGIN = 0.03
+# Hold is repaired at both corners to 80 ps. A margin of 30 ps is known to
+# leave nothing at sign-off on this kit, whose extraction differs from the
+# flow's estimate.
+export HOLD_SLACK_MARGIN = 0.08
 
 # FILL
 # Decap cells break Metal1 spacing on this kit, so only plain fill is used.

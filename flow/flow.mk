@@ -16,6 +16,7 @@ PART_RESULTS = $(FLOW_BUILD)/prx_part/results/ihp-sg13g2/prx_part/base
 TOP_RESULTS = $(FLOW_BUILD)/prx_top/results/ihp-sg13g2/prx_top/base
 
 .PHONY: part-synth part-floorplan part-place part-timing part-abstract part-check part-check-bad
+.PHONY: part-cts part-route part-repair part-final part-clock top-cts top-route top-final top-clock
 .PHONY: top-synth top-floorplan top-place top-timing top-check ci-place flow-clean part-orfs top-orfs part-picture top-picture
 
 # PARTITION
@@ -35,18 +36,41 @@ part-place:
 part-timing:
 	$(PART_FLOW) run RUN_SCRIPT=$(PRX_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_timing
 
+# Clock tree, routing and the final stage, each from the stage before
+part-cts:
+	$(PART_FLOW) cts
+
+part-route:
+	$(PART_FLOW) route
+
+# Repair on the routed partition from the final stage's parasitics, then the
+# final stage again
+part-repair:
+	$(PART_FLOW) run RUN_SCRIPT=$(PRX_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	$(PART_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+part-final:
+	$(PART_FLOW) finish
+
+# Clock arrivals at the registers and SRAMs of PRX_STAGE, one corner a session
+part-clock:
+	$(foreach corner,slow fast,$(PART_FLOW) CORNERS=$(corner) run RUN_SCRIPT=$(PRX_ROOT)/flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_$(corner) &&) true
+
 part-check: part-place
 	python3 $(PRX_ROOT)/flow/check_floorplan.py --level prx_part --results $(PART_RESULTS)
 
-# Placement abstract of the partition for the top, until it is routed. Each
-# corner's view is written in a session of its own: with several corners
-# loaded, every view gets the slow corner's clock-to-output.
+# Views of the routed partition for the top. Each corner's view is written in
+# a session of its own: with several corners loaded, every view gets the slow
+# corner's clock-to-output.
 PART_ABSTRACT = $(PART_RESULTS)/prx_part.lef $(foreach corner,typ slow fast,$(PART_RESULTS)/prx_part_$(corner).lib)
 
-part-abstract: part-place $(PART_ABSTRACT)
+part-abstract: $(PART_ABSTRACT)
 
-$(PART_ABSTRACT) &: $(PART_RESULTS)/3_place.odb
-	$(foreach corner,typ slow fast,$(PART_FLOW) ABSTRACT_SOURCE=3_place CORNERS=$(corner) do-generate_abstract &&) true
+$(PART_ABSTRACT) &: $(PART_RESULTS)/6_final.odb
+	$(foreach corner,typ slow fast,$(PART_FLOW) CORNERS=$(corner) run RUN_SCRIPT=$(PRX_ROOT)/flow/part_views.tcl RUN_LOG_NAME_STEM=views_$(corner) &&) true
+
+$(PART_RESULTS)/6_final.odb:
+	$(PART_FLOW) finish
 
 $(PART_RESULTS)/3_place.odb:
 	$(PART_FLOW) place
@@ -65,6 +89,18 @@ top-place: part-abstract
 
 top-timing:
 	$(TOP_FLOW) run RUN_SCRIPT=$(PRX_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_timing
+
+top-cts:
+	$(TOP_FLOW) cts
+
+top-route:
+	$(TOP_FLOW) route
+
+top-final:
+	$(TOP_FLOW) finish
+
+top-clock:
+	$(foreach corner,slow fast,$(TOP_FLOW) CORNERS=$(corner) run RUN_SCRIPT=$(PRX_ROOT)/flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_$(corner) &&) true
 
 top-check: top-place
 	python3 $(PRX_ROOT)/flow/check_floorplan.py --level prx_top --results $(TOP_RESULTS)
@@ -97,8 +133,11 @@ part-check-bad:
 
 # LAYOUT PICTURES
 # The GUI draws off screen, wide enough for the cells to show, and the picture
-# is then shrunk for runs/.
+# is then shrunk for runs/. PICTURE_STAGE and PICTURE_NAME pick another stage.
+PICTURE_STAGE ?= 3_place
+PICTURE_NAME ?= placed
+
 part-picture top-picture: %-picture:
-	PRX_IMAGE_DB=$(FLOW_BUILD)/prx_$*/results/ihp-sg13g2/prx_$*/base/3_place.odb PRX_IMAGE=$(FLOW_BUILD)/prx_$*_placed.png \
+	PRX_IMAGE_DB=$(FLOW_BUILD)/prx_$*/results/ihp-sg13g2/prx_$*/base/$(PICTURE_STAGE).odb PRX_IMAGE=$(FLOW_BUILD)/prx_$*_$(PICTURE_NAME).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(PRX_ROOT)/flow/save_layout.tcl
-	convert $(FLOW_BUILD)/prx_$*_placed.png -resize 640x -colors 16 PNG8:$(PRX_ROOT)/runs/prx_$*_placed.png
+	convert $(FLOW_BUILD)/prx_$*_$(PICTURE_NAME).png -resize 640x -colors 16 PNG8:$(PRX_ROOT)/runs/prx_$*_$(PICTURE_NAME).png

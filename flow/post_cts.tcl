@@ -6,6 +6,17 @@
 set ::clock_tree_built 1
 read_sdc $::env(PRX_SDC)
 estimate_parasitics -placement
+
+# CLOCK BALANCE
+if {[info exists ::env(PRX_CLOCK_TAPS)]} {
+  source $::env(PRX_ROOT)/flow/top_clock_pad.tcl
+}
+if {[info exists ::env(PRX_CLOCK_SPREAD)]} {
+  source $::env(PRX_ROOT)/flow/clock_balance.tcl
+  read_sdc $::env(PRX_SDC)
+  estimate_parasitics -placement
+}
+
 repair_timing_helper
 detailed_placement
 global_connect

@@ -22,3 +22,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PRX_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PRX_ROOT)/flow/part_pins.tcl
 # Four chains, all on core_clk
 export PRX_SCAN_CHAINS = core_clk {0 1 2 3}
+
+# CLOCK TREE
+# The tree builder balances the clock gates' subtrees to about 0.5 ns, so
+# early leaves are padded after it (flow/clock_balance.tcl). 0.25 ns leaves
+# room inside the partition's 0.35 ns for routing and the buffers' steps.
+export PRX_CLOCK_SPREAD = 0.25
+export PRX_SRAM_LEAD = 0.07
+export PRX_PAD_STEP = 0.12

@@ -35,3 +35,35 @@ export PRE_IO_PLACEMENT_TCL = $(PRX_ROOT)/flow/top_pins.tcl
 # One chain for each of the top's clocks. The TAP's flops stay plain and off
 # every chain.
 export PRX_SCAN_CHAINS = core_clk {16} ahb_hclk {17} tdm_clk {18}
+
+# CLOCK TREE
+# Our own trunk carries core_clk from the southwest corner to taps along the
+# spine, and the tree builder works only below the taps. Buffers stand every
+# 500 um on the trunk, and the top's sinks hang on four taps by x.
+export PRE_CTS_TCL = $(PRX_ROOT)/flow/top_clock_trunk.tcl
+export PRX_TRUNK_STEP = 500
+export PRX_TRUNK_BANDS = 4
+
+# The taps are padded to the partitions' registers, whose latency comes from
+# the slow view, and the leaves are then trimmed as in the partition. 0.3 ns
+# at the top is meant to leave the partition's own spread room within the
+# 0.7 ns of skew.
+export PRX_CLOCK_TAPS = 1
+export PRX_BLOCK_VIEW = $(PART_VIEWS)/prx_part_slow.lib
+export PRX_CLOCK_SPREAD = 0.3
+export PRX_SRAM_LEAD = 0.07
+export PRX_PAD_STEP = 0.12
+
+# ROUTING
+# Diodes beside the partition's edge pins, which its abstract leaves unseen
+export PRE_GLOBAL_ROUTE_TCL = $(PRX_ROOT)/flow/top_antennas.tcl
+
+# Every horizontal wire to the east ports passes the ring SRAMs in the bands
+# above and below them. With the partition's adjustments, and with 0.3 on
+# Metal3 and 0.1 on Metal5, global routing overflowed there. The top has
+# fewer cells than the partition, so it keeps less in reserve.
+export PRX_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0
+
+# The flow constraints time scan_en into every scan enable at the functional
+# period, which repair at global routing cannot meet, so it is skipped there.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -7,3 +7,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 005-part-top-place,prx_part place,0.695,0.000,-0.218,-,-,375105
 005-part-top-place,prx_top place,0.863,0.000,-0.776,-,-,325369
 006-part-first-tree,prx_part cts,0.401,0.000,0.029,-,-,-
+007-part-routed,prx_part cts (padded),0.449,0.000,0.081,-,-,-
+007-part-routed,prx_part grt,0.013,0.000,0.081,0,-,432201
+007-part-routed,prx_part route (first final),0.467,0.000,-0.029,0,0,432250
+007-part-routed,prx_part route (two routed repairs),0.429,0.000,0.079,0,0,433758
+008-top-trunk,prx_top cts (own trunk),-0.397,-0.769,0.063,-,-,-
+008-top-trunk,prx_top grt (no repair),-0.397,-0.769,0.063,0,-,416263

@@ -1,0 +1,63 @@
+Clock trees
+===========
+
+This note describes how ``core_clk`` is distributed at both levels, as flow/ builds it, and records the arrivals that we measured. The targets are those of the clock tree section of the plan: at most 0.35 ns of spread inside a partition, an SRAM clock within 0.1 ns of the registers that capture its read data, at most 5.1 ns of insertion from the ``core_clk`` port, and at most 0.7 ns of skew over the whole chip.
+
+Partition tree
+--------------
+
+The stock tree builder runs from the partition's clock pin with clusters of eight sinks (the kit's fanout limit) and 100 um between root buffers. It builds one tree for the SRAMs and the 68 clock gates and one for the free registers, and a tree below each gate. The gates' subtrees end up between 2.23 and 2.66 ns at the slow corner, so the registers spread over 0.53 ns with placement parasitics (runs/006-part-first-tree.rst). Its own level balancing (``-balance_levels``) changed nothing here.
+
+flow/clock_balance.tcl pads the early leaves after the tree.
+
+- Each leaf net whose registers all arrive earlier than the latest register less ``PRX_CLOCK_SPREAD`` (0.25 ns) gets buffers in front of those registers, one for every ``PRX_PAD_STEP`` (0.12 ns) that it is short, placed at the registers' centroid.
+- An SRAM whose clock leads its latest read register by more than ``PRX_SRAM_LEAD`` (0.07 ns) gets a buffer on its clock pin. Otherwise the floor for its read registers rises to the SRAM's arrival less that lead.
+- The rounds repeat until nothing is short, and the first round's latest register stays the goal, so that an overshoot does not raise the floor.
+- Arrivals are the earlier of a pin's rise and fall, so that a register behind a clock inverter counts from the clock's rising edge.
+
+The padding is judged with placement parasitics, and after routing the padded leaves came out early again (0.41 ns of spread). flow/route_repair.tcl therefore repeats one round on the routed database with the extracted parasitics, together with design-rule, hold and setup repair, and routes only the changed nets.
+
+.. list-table:: Partition register arrivals, core_clk pin to register clock pins (ns)
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - slow
+     - fast
+   * - stock tree (006)
+     - placement
+     - 2.14 to 2.67
+     -
+   * - padded tree
+     - placement
+     - 2.38 to 2.67
+     - 1.10 to 1.33
+   * - routed
+     - extracted
+     - 2.02 to 2.43
+     -
+   * - routed, repaired once
+     - extracted
+     - 2.15 to 2.44
+     - 0.97 to 1.11
+   * - routed, repaired twice
+     - extracted
+     - 2.17 to 2.44
+     - 0.97 to 1.11
+
+These figures include the ``sg13g2_buf_4`` that the constraints put on the clock port. After the second repair every SRAM clock lies between 0.08 ns after and 0.02 ns before its read registers at the slow corner.
+
+Top trunk
+---------
+
+flow/top_clock_trunk.tcl runs before the tree builder at the top.
+
+- It sorts the sinks of ``core_clk`` into groups: the two partitions of the west column, the two of the east column, and the top's own registers, clock gates and ring SRAMs in four bands of equal width along the spine.
+- It places ``sg13g2_buf_16`` trunk buffers every 500 um from the port, along the south margin to the west margin, north to the middle of the spine and east along it, with an ``sg13g2_buf_8`` tap for each group at the group's mean x.
+- The tree builder then runs only on the band taps' nets, the other clocks' roots and every gated net (``-clk_nets``), so the trunk is not buffered again.
+
+After the tree, flow/top_clock_pad.tcl pads each tap as a whole with ``sg13g2_buf_4`` stages, until its sinks reach up to the latest group. A partition's clock pin counts with the middle of the clock tree arcs in its slow view, so the top's registers are balanced against the partitions' registers rather than against their pins. flow/clock_balance.tcl then trims the leaves with a spread of 0.3 ns, which with the partition's own 0.28 ns stays within the 0.7 ns of skew.
+
+flow/report_clock.tcl reports the arrivals of a stage for one corner (``make part-clock`` or ``make top-clock``), and at the top it adds the partitions' registers from their views' clock tree arcs to a flat spread.
+
+In runs/008-top-trunk.rst the trunk took nine buffers, and the taps 1 to 16 buffers each, since the top's own trees are 1.5 to 2 ns shorter than the partitions' inner trees. The leaf trim then added 1,270 buffers. With placement parasitics the insertion is at most 4.69 ns at the slow corner, under the 5.1 ns limit, and the flat spread is 0.82 ns at the slow corner and 0.50 ns at the fast one. The slow figure misses the 0.7 ns budget, mostly because one small pad in front of the west partitions' shared pin net overshot by 0.3 ns. The top has not yet been through a routed repair like the partition's.
