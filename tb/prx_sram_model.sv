@@ -23,6 +23,7 @@ module prx_sram_model #(
 
   logic [WIDTH-1:0] memory [512];
   logic [WIDTH-1:0] read_word;
+  logic [8:0]       read_address;
   logic             faulty;
 
   // PORT SELECTION
@@ -47,11 +48,17 @@ module prx_sram_model #(
     end else if (enable && read) begin
       read_word <= memory[address];
     end
+    if (enable && read) begin
+      read_address <= address;
+    end
   end
 
-  // A stuck-at-one output bit 0, set by plusarg for the SRAMs whose MBIST_FAIL bits
-  // it names, lets a run see BIST report failing macros.
-  assign A_DOUT = faulty ? (read_word | {{(WIDTH - 1){1'b0}}, 1'b1}) : read_word;
+  // One cell stuck at one, bit 0 of a word in the middle of the array, set by
+  // plusarg for the SRAMs whose MBIST_FAIL bits it names, lets a run see BIST
+  // report failing macros. Only a test that walks every address finds it.
+  localparam logic [8:0] FAULT_ADDRESS = 9'h155;
+
+  assign A_DOUT = (faulty && read_address == FAULT_ADDRESS) ? (read_word | {{(WIDTH - 1){1'b0}}, 1'b1}) : read_word;
 
   // INSTANCE TAG
   function automatic bit contains(string text, string part);

@@ -102,8 +102,14 @@ task automatic run_step(logic [103:0] entry);
     STEP_EGRESS_MODE: egress_mode = int'(data);
     STEP_WAIT_READY: wait_core_ready(real'(data));
     STEP_JTAG_RESET: jtag_reset_step();
-    STEP_BIST_TAP: tap_bist_start();
-    STEP_BIST_AHB: ahb_write(REG_MBIST_CTRL, 32'd1);
+    STEP_BIST_TAP: begin
+      bist_started_ns = $realtime;
+      tap_bist_start();
+    end
+    STEP_BIST_AHB: begin
+      bist_started_ns = $realtime;
+      ahb_write(REG_MBIST_CTRL, 32'd1);
+    end
     STEP_BIST_WAIT: bist_wait_step(data[17:0]);
     STEP_FIGURES: figures_step();
     STEP_DRAIN: egress_wait_drained(int'(data));
@@ -299,6 +305,8 @@ task automatic tap_checks_step();
 endtask
 
 // MEMORY BIST
+realtime bist_started_ns;
+
 task automatic bist_wait_step(logic [17:0] expected_fails);
   logic        done;
   logic [17:0] fails;
@@ -321,6 +329,12 @@ task automatic bist_wait_step(logic [17:0] expected_fails);
   end while (!done);
   if (fails !== expected_fails) begin
     fail($sformatf("TAP: BIST fail bits 0x%05h, expected 0x%05h", fails, expected_fails));
+  end
+
+  // March C- makes ten accesses to each of 512 words, so no run ends sooner.
+  if ($realtime - bist_started_ns < 10.0 * 512.0 * core_period_ns) begin
+    fail($sformatf("BIST reported done %0.1f ns after its start, shorter than ten accesses to each word",
+                   $realtime - bist_started_ns));
   end
 
   wait_core_ready(200.0);
