@@ -59,17 +59,17 @@ First review
      - An SRAM clock lead of 0.2 to 0.4 ns leaves too little of the 0.7 ns skew target for the flops.
      - serious
      - At most 0.1 ns of lead, and the skew split 0.35 ns in a partition, 0.25 ns of top balance and 0.1 ns of SRAM lead.
-     - the flat skew script on the routed design; not run yet
+     - the flat skew script (tests/timing/clock_tree.py); the partition's tree spreads 0.26 ns (runs/020), the top's balance is still open (runs/008)
    * - 10
      - Turned coefficient banks have Metal4 supply stripes parallel to Metal5, so Metal5 straps never reach them.
      - serious
      - Via stacks from TopMetal1 down to the banks' Metal4 stripes.
-     - signoff ``macros``, ``grid`` and ``ir`` at the partition; not run yet
+     - signoff ``macros``, ``grid`` and ``ir`` at the partition pass (runs/020)
    * - 11
      - SRAM input hold is worst at the slow corner (1.06 ns), not the fast one.
      - minor
      - A_BM tied high for whole-word writes, a register for each delay-line byte lane, delay cells at the pin edge, hold repaired at both corners.
-     - hold at both corners in every mode; not run yet
+     - hold at both corners in every mode: the partition passes (runs/020); the top is open
    * - 12
      - A short workload sees only two delay-line head phases.
      - minor
