@@ -17,6 +17,8 @@ flow/clock_balance.tcl pads the early leaves after the tree.
 
 The padding is judged with placement parasitics, and after routing the padded leaves came out early again (0.41 ns of spread). flow/route_repair.tcl therefore repeats one round on the routed database with the extracted parasitics, together with design-rule, hold and setup repair, and routes only the changed nets.
 
+Sign-off still found five registers of ``g_lane[2]`` at 175 ps of clock slew at the typical corner, against 150 ps, behind one ``sg13g2_buf_2`` pad. flow/part_eco.tcl reads sign-off's extraction and turns every ``sg13g2_buf_2`` pad whose registers see more than 0.15 ns at the slow corner into ``sg13g2_buf_4``. That took eight pads in runs/009-part-eco.rst. The worst clock pin then reads 103 ps at the typical corner, and the register arrivals still span 2.16 to 2.44 ns at the slow corner.
+
 .. list-table:: Partition register arrivals, core_clk pin to register clock pins (ns)
    :header-rows: 1
 
@@ -44,8 +46,12 @@ The padding is judged with placement parasitics, and after routing the padded le
      - extracted
      - 2.17 to 2.44
      - 0.97 to 1.11
+   * - routed, ECO (009)
+     - extracted
+     - 2.16 to 2.44
+     - 0.97 to 1.11
 
-These figures include the ``sg13g2_buf_4`` that the constraints put on the clock port. After the second repair every SRAM clock lies between 0.08 ns after and 0.02 ns before its read registers at the slow corner.
+These figures include the ``sg13g2_buf_4`` that the constraints put on the clock port. After the ECO every SRAM clock lies between 0.08 ns after and 0.02 ns before its read registers at the slow corner.
 
 Top trunk
 ---------

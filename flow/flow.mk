@@ -16,7 +16,7 @@ PART_RESULTS = $(FLOW_BUILD)/prx_part/results/ihp-sg13g2/prx_part/base
 TOP_RESULTS = $(FLOW_BUILD)/prx_top/results/ihp-sg13g2/prx_top/base
 
 .PHONY: part-synth part-floorplan part-place part-timing part-abstract part-check part-check-bad
-.PHONY: part-cts part-route part-repair part-final part-clock top-cts top-route top-final top-clock
+.PHONY: part-cts part-route part-repair part-eco part-final part-clock top-cts top-route top-final top-clock
 .PHONY: top-synth top-floorplan top-place top-timing top-check ci-place flow-clean part-orfs top-orfs part-picture top-picture
 
 # PARTITION
@@ -48,6 +48,20 @@ part-route:
 part-repair:
 	$(PART_FLOW) run RUN_SCRIPT=$(PRX_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
 	$(PART_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Last ECO on the routed partition, driven by sign-off's own extraction.
+# Timing sign-off fails while the misses stand, so its run only has to leave
+# the parasitics behind. The final stage, GDS and views are written again.
+# Six threads, since another flow runs beside it.
+PART_ECO_SIGNOFF ?= $(PRX_ROOT)/build/signoff/part_eco_extract
+PART_ECO_FLOW = $(PART_FLOW) NUM_CORES=6
+
+part-eco:
+	rm -rf $(PART_ECO_SIGNOFF)
+	$(SIGNOFF) run signoff/prx_part.toml --only timing --out $(PART_ECO_SIGNOFF) || test -s $(PART_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	$(PART_ECO_FLOW) run RUN_SCRIPT=$(PRX_ROOT)/flow/part_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco PRX_ECO_PARASITICS=$(PART_ECO_SIGNOFF)/parasitics
+	$(PART_ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(foreach corner,typ slow fast,$(PART_ECO_FLOW) CORNERS=$(corner) run RUN_SCRIPT=$(PRX_ROOT)/flow/part_views.tcl RUN_LOG_NAME_STEM=views_$(corner) &&) true
 
 part-final:
 	$(PART_FLOW) finish

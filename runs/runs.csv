@@ -13,3 +13,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 007-part-routed,prx_part route (two routed repairs),0.429,0.000,0.079,0,0,433758
 008-top-trunk,prx_top cts (own trunk),-0.397,-0.769,0.063,-,-,-
 008-top-trunk,prx_top grt (no repair),-0.397,-0.769,0.063,0,-,416263
+009-part-eco,prx_part route (ECO from sign-off's extraction),0.430,0.000,0.020,0,0,434652
+010-top-grid-constraints,prx_top grt (new grid and flow constraints),-0.388,-0.388,-0.141,0,-,420838
