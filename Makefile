@@ -7,13 +7,15 @@ include flow/flow.mk
 include tests/checks.mk
 include tests/targets.mk
 
-.PHONY: help test ci model-test bench mutants early signoff
+.PHONY: help test ci model-test bench mutants early signoff layout handoff
 
 help:
 	@echo "make test      model tests, bench and mutants on RTL (what CI runs first)"
 	@echo "make ci        everything CI runs: test, partition placement, early sign-off, own checks"
 	@echo "make part-place / top-place   the flow through placement"
-	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make layout    both levels to GDS, the partition's repair rounds and ECO included"
+	@echo "make signoff   make layout, then the sign-off command on each level and our own checks"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 # FUNCTION
 model-test:
@@ -46,3 +48,36 @@ ci-checks: part-place
 	$(MAKE) scan-part scan-bad SCAN_STAGE=3_place
 
 ci: mutants ci-place early ci-checks model-test
+
+# LAYOUT AND SIGN-OFF
+# The partition's two repair rounds and its ECO follow the route in the
+# order of runs 007 and 009. The top is built on the partition's views.
+layout:
+	$(MAKE) part-final
+	$(MAKE) part-repair
+	$(MAKE) part-repair
+	$(MAKE) part-eco
+	$(MAKE) top-final
+
+signoff: layout
+	$(SIGNOFF) run signoff/prx_part.toml
+	$(SIGNOFF) run signoff/prx_top.toml
+	$(MAKE) checks own-checks
+
+# HAND-OFF VIEWS
+# The netlists are the ones sign-off writes from the final layout, so a whole
+# sign-off run must come first, and the SPEF is the flow's extraction of the
+# final layout. The top's timing views are written one corner a session, as
+# the partition's are.
+HANDOFF = build/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)
+	$(foreach corner,typ slow fast,$(TOP_FLOW) CORNERS=$(corner) ABSTRACT_SOURCE=6_final do-generate_abstract &&) true
+	$(foreach level,prx_part prx_top,\
+	  cp $(FLOW_BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/6_final.gds $(HANDOFF)/$(level).gds && \
+	  cp $(FLOW_BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/$(level).lef $(HANDOFF)/$(level).lef && \
+	  cp $(FLOW_BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/$(level)_*.lib $(HANDOFF)/ && \
+	  cp build/signoff/$(level)/layout/final.v $(HANDOFF)/$(level).v && \
+	  cp $(FLOW_BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/6_final.spef $(HANDOFF)/$(level).spef && \
+	  cp constraints/$(level).sdc constraints/$(level).func.sdc constraints/$(level).shift.sdc constraints/$(level).mbist.sdc $(HANDOFF)/ &&) true
