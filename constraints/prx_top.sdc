@@ -144,17 +144,11 @@ set_input_delay {*}$tdm_clock -min 0.0 [get_ports {scan_in[18]}]
 set_output_delay {*}$tdm_clock -max $tdm_scan_budget [get_ports {scan_out[18]}]
 set_output_delay {*}$tdm_clock -min 0.0 [get_ports {scan_out[18]}]
 
-# scan_en and test_mode also reach the hclk and tdm_clk flops, which the flow
-# times while it leaves them free.
-set_input_delay {*}$hclk_clock -max $hclk_budget -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$hclk_clock -min 0.0 -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$tdm_clock -max $tdm_scan_budget -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$tdm_clock -min 0.0 -add_delay [get_ports {test_mode scan_en}]
 if {$sdc_mode eq "flow"} {
-  # Each of those delays belongs to its own clock's registers. Between clocks
-  # with no common period the timer otherwise picks edges microseconds apart,
-  # and the flow reported misses of 26 ns that repair could not mend.
-  foreach {launch capture} {hclk tdm_clk  tdm_clk hclk  hclk core_clk  tdm_clk core_clk  core_clk hclk  core_clk tdm_clk  hclk tck  tdm_clk tck} {
-    set_false_path -from [get_clocks $launch] -through [get_ports {test_mode scan_en}] -to [get_clocks $capture]
-  }
+  # Sign-off holds test_mode and scan_en by case analysis in every mode, so no
+  # path from either port is timed there. The flow leaves them free only so
+  # that the shift paths through the scan muxes get hold repair, and drops the
+  # paths from the ports themselves. Timed at the functional period, scan_en
+  # into every scan enable missed by 2.25 ns and stalled repair.
+  set_false_path -from [get_ports {test_mode scan_en}]
 }

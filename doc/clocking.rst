@@ -64,6 +64,40 @@ flow/top_clock_trunk.tcl runs before the tree builder at the top.
 
 After the tree, flow/top_clock_pad.tcl pads each tap as a whole with ``sg13g2_buf_4`` stages, until its sinks reach up to the latest group. A partition's clock pin counts with the middle of the clock tree arcs in its slow view, so the top's registers are balanced against the partitions' registers rather than against their pins. flow/clock_balance.tcl then trims the leaves with a spread of 0.3 ns, which with the partition's own 0.28 ns stays within the 0.7 ns of skew.
 
+The leaf trim delays a ring SRAM's ``A_CLK`` when the macro leads its read registers, but it does not see the macro's ``A_BIST_CLK``, which stayed on the tap's net 0.6 ns earlier. flow/top_post_cts.tcl therefore moves ``A_BIST_CLK`` onto the net that drives ``A_CLK`` after the trim, since both pins take ``core_clk``. A pad in front of a partition's clock pin is an ``sg13g2_buf_16``.
+
 flow/report_clock.tcl reports the arrivals of a stage for one corner (``make part-clock`` or ``make top-clock``), and at the top it adds the partitions' registers from their views' clock tree arcs to a flat spread.
 
-In runs/008-top-trunk.rst the trunk took nine buffers, and the taps 1 to 16 buffers each, since the top's own trees are 1.5 to 2 ns shorter than the partitions' inner trees. The leaf trim then added 1,270 buffers. With placement parasitics the insertion is at most 4.69 ns at the slow corner, under the 5.1 ns limit, and the flat spread is 0.82 ns at the slow corner and 0.50 ns at the fast one. The slow figure misses the 0.7 ns budget, mostly because one small pad in front of the west partitions' shared pin net overshot by 0.3 ns. The top has not yet been through a routed repair like the partition's.
+In runs/008-top-trunk.rst the trunk took nine buffers, and the taps 1 to 16 buffers each, since the top's own trees are 1.5 to 2 ns shorter than the partitions' inner trees. The leaf trim then added 1,270 buffers. With placement parasitics the insertion is at most 4.69 ns at the slow corner, under the 5.1 ns limit, and the flat spread is 0.82 ns at the slow corner and 0.50 ns at the fast one. The slow figure misses the 0.7 ns budget, mostly because one small pad in front of the west partitions' shared pin net overshot by 0.3 ns.
+
+In runs/011-top-bist-clock.rst, with the partition's final database and the top's global route with placement parasitics, ``make clock-tree`` finds these figures at the slow corner:
+
+.. list-table:: Top clock at the slow corner, run 008 and run 011
+   :header-rows: 1
+
+   * - figure
+     - run 008
+     - run 011
+     - limit
+   * - insertion
+     - 4.69 ns
+     - 4.645 ns
+     - 5.1 ns
+   * - flat skew
+     - 0.82 ns
+     - 0.612 ns
+     - 0.7 ns
+   * - top's own registers
+     - 3.87 to 4.32 ns
+     - 3.765 to 4.377 ns
+     -
+   * - centres of the five groups
+     -
+     - 0.166 ns apart
+     - 0.25 ns
+   * - ring SRAMs against their readers
+     - +0.03 to +0.10 ns
+     - -0.002 and +0.064 ns
+     - 0.1 ns
+
+Run 008's figures come from flow/report_clock.tcl and count the rings' ``A_CLK`` only. Measured from ``A_BIST_CLK`` as well, the rings led their readers by 0.49 and 0.61 ns before the change (runs/010-top-grid-constraints.rst). The top has not yet been through a routed repair like the partition's.

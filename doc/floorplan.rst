@@ -121,11 +121,41 @@ Ports are constrained to their edges by flow/top_pins.tcl: ``tdm_`` on the west 
 Top power grid
 --------------
 
-flow/top_pdn.tcl builds Metal1 rails and TopMetal1 straps (2.2 um, 30.24 um pitch) in the margins, channels and spine, where the partitions' obstructions leave room, and TopMetal2 straps (5 um, a pair every 50.4 um) east to west across the whole die. A macro grid joins TopMetal2 to the partitions' TopMetal1 pins, and a second one puts Metal5 straps over the ring SRAMs as in the partition. Every partition and ring supply pin reaches the grid in run 005.
+flow/top_pdn.tcl builds Metal1 rails, TopMetal1 straps of 8 um at a 30.24 um pitch in the margins, the channel and the spine, where the partitions' obstructions leave room, and TopMetal2 straps of 17 um, a pair every 50.4 um, east to west across the whole die. A macro grid joins TopMetal2 to the partitions' TopMetal1 pins, and a second one puts Metal5 straps over the ring SRAMs as in the partition. The via stacks from the rails to TopMetal1 take at most four cuts a row, which keeps them 1.5 um wide under the 8 um straps.
 
-Supply enters at five VDD and five VSS points on each of the north and south edges, on the TopMetal2 strap of each net nearest the edge, spread evenly over the array's width. flow/top_power_sources.tcl writes them beside the results (power_sources.txt) for the sign-off configuration's power sources.
+TopMetal2 is the only east-west supply layer. North to south, the supply rides on the partitions' pins over the rows and on the top's TopMetal1 elsewhere, and only the west and east margins and the channel carry TopMetal1 the whole height of the die. The grid of runs 005 to 008 (2.2 um TopMetal1, 5 um TopMetal2) had its feed straps off the partitions' pins: the strap of each net nearest the edge lay in a margin, or overlapped the pins' ends by 0.5 um, where pdngen placed no via. All current then took the three full-height TopMetal1 straps, and our drop analysis (``make ir-sum``) found 140 mV at the partitions' VDD pins. The analysis itself is sound on this point: each partition pin is a conductor in it, and the partition's current enters at the middle of every pin.
 
-.. list-table:: Feed points on TopMetal2, run 005 (um)
+The offset of 7 um places a TopMetal2 strap of each net across the gap between the margins' TopMetal1 stubs and the partitions' pins, VDD at the south edge and both nets at the north edge. At 8.5 um the south VDD strap missed the stubs by 1 um, and the cells of the south margin hung on their Metal1 rails (21 mV).
+
+.. list-table:: Drop from our own analysis (activity 0.2, times 1.25, limit 24 mV)
+   :header-rows: 1
+
+   * - grid
+     - rail
+     - top's cells
+     - partition pins with the partition's own drop
+   * - run 008
+     - VDD
+     - 185 mV
+     - 155 to 177 mV
+   * - run 008
+     - VSS
+     - 145 mV
+     - not kept
+   * - run 010
+     - VDD
+     - 18.6 mV
+     - 12.0 to 12.8 mV
+   * - run 010
+     - VSS
+     - 20.7 mV
+     - 15.4 to 15.5 mV
+
+The worst of the top's own cells lie in the spine, which takes its supply from the channel and the margins through TopMetal2. The top's share alone at the partitions' pins is 0.90% (VDD) and 1.21% (VSS) at 1.25 times the power.
+
+Supply enters at five VDD and five VSS points on each of the north and south edges, spread evenly over the array's width. Each point sits on the outermost TopMetal2 strap of its net that lies wholly over a partition row, since only such a strap drops onto the partitions' pins. flow/top_power_sources.tcl writes them beside the results (power_sources.txt) for the sign-off configuration's power sources.
+
+.. list-table:: Feed points on TopMetal2, run 010 (um)
    :header-rows: 1
 
    * - net
@@ -134,20 +164,20 @@ Supply enters at five VDD and five VSS points on each of the north and south edg
      - x
    * - VDD
      - north
-     - 2361.16
-     - 357.55, 1012.66, 1667.76, 2322.86, 2977.97
+     - 2307.76
+     - 357.46, 1012.37, 1667.28, 2322.19, 2977.10
    * - VSS
      - north
-     - 2386.36
-     - 357.55, 1012.66, 1667.76, 2322.86, 2977.97
+     - 2332.96
+     - 357.46, 1012.37, 1667.28, 2322.19, 2977.10
    * - VDD
      - south
-     - 8.99
-     - 357.55, 1012.66, 1667.76, 2322.86, 2977.97
+     - 39.76
+     - 357.46, 1012.37, 1667.28, 2322.19, 2977.10
    * - VSS
      - south
-     - 17.56
-     - 357.55, 1012.66, 1667.76, 2322.86, 2977.97
+     - 64.96
+     - 357.46, 1012.37, 1667.28, 2322.19, 2977.10
 
 The points move with the die and are taken from the file of the run that is signed off.
 
@@ -190,7 +220,7 @@ The 62 flops on ``jtag_tck`` (the TAP and its reset synchronizer) stay plain and
 Constraints
 -----------
 
-Each level has one SDC body (constraints/prx_part.sdc, constraints/prx_top.sdc) arranged by clock and interface, and one small file per mode that names the mode and reads the body from the project's root: ``func``, ``mbist``, ``shift`` and ``flow``. The flow file is ``func`` with ``scan_en`` and ``test_mode`` left free, so that placement and later repair also see the shift paths. Sign-off's modes hold them by case analysis. The partition has a fifth file, ``views``, which is ``func`` without the driving cell on the ports. Its timing views are written from it, since the timing model would otherwise count the clock port's buffer into every arc.
+Each level has one SDC body (constraints/prx_part.sdc, constraints/prx_top.sdc) arranged by clock and interface, and one small file per mode that names the mode and reads the body from the project's root: ``func``, ``mbist``, ``shift`` and ``flow``. The flow file is ``func`` with ``scan_en`` and ``test_mode`` left free, so that placement and later repair also see the shift paths. Sign-off's modes hold them by case analysis and so time no path from either port. At the top the flow file drops those paths with a false path from the two ports, which leaves the flow timing what sign-off times plus the shift paths at the functional period (runs/010-top-grid-constraints.rst). The partition has a fifth file, ``views``, which is ``func`` without the driving cell on the ports. Its timing views are written from it, since the timing model would otherwise count the clock port's buffer into every arc.
 
 - Clocks, uncertainty (0.25 ns setup, 0.05 ns hold), 5% derates on cells and nets, ``sg13g2_buf_4`` on every input and 20 fF on every output.
 - Port budgets count from the clocks' mean arrival (``at_mean_arrival``), so they follow the tree once it is built. The flow reads the constraints again after the tree for that reason (flow/post_cts.tcl).
@@ -237,4 +267,5 @@ Open items
 
 - The partition is routed, with its tree padded to a spread of 0.27 ns and its views written from the routed database (runs/007-part-routed.rst, doc/clocking.rst). One fanout miss and four SRAM read data pins over their capacitance limit remain.
 - The top was placed again against the routed partition's views, whose pins moved from the placement abstract's. Its trunk and tree are described in doc/clocking.rst.
-- The power grid has not been analysed for drop. The straps' widths and pitches are first choices.
+- The partition's grid has not been redesigned for drop. At the top, our own analysis puts the summed drop at 1.52% (VDD) and 1.73% (VSS) at 1.25 times the power, under 2%, but the top's own cells in the spine exceed the level's 1.0% share (runs/010-top-grid-constraints.rst). The feed points and the activity of 0.2 stand in for sign-off's configuration and the workload.
+- At the top's global route, the egress packer's path from ``check_call`` to ``load_start`` misses setup by 0.5 to 0.7 ns with placement parasitics, and ``clkbuf_3_6_0_u_ahb_slave/read_clk`` drives 20 loads (runs/011-top-bist-clock.rst).

@@ -54,6 +54,9 @@ export PRX_CLOCK_SPREAD = 0.3
 export PRX_SRAM_LEAD = 0.07
 export PRX_PAD_STEP = 0.12
 
+# The ring SRAMs' BIST clocks join their A_CLK nets after the leaf padding.
+export POST_CTS_TCL = $(PRX_ROOT)/flow/top_post_cts.tcl
+
 # ROUTING
 # Diodes beside the partition's edge pins, which its abstract leaves unseen
 export PRE_GLOBAL_ROUTE_TCL = $(PRX_ROOT)/flow/top_antennas.tcl
@@ -63,7 +66,3 @@ export PRE_GLOBAL_ROUTE_TCL = $(PRX_ROOT)/flow/top_antennas.tcl
 # Metal3 and 0.1 on Metal5, global routing overflowed there. The top has
 # fewer cells than the partition, so it keeps less in reserve.
 export PRX_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0
-
-# The flow constraints time scan_en into every scan enable at the functional
-# period, which repair at global routing cannot meet, so it is skipped there.
-export SKIP_INCREMENTAL_REPAIR = 1

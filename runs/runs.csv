@@ -15,3 +15,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 008-top-trunk,prx_top grt (no repair),-0.397,-0.769,0.063,0,-,416263
 009-part-eco,prx_part route (ECO from sign-off's extraction),0.430,0.000,0.020,0,0,434652
 010-top-grid-constraints,prx_top grt (new grid and flow constraints),-0.388,-0.388,-0.141,0,-,420838
+011-top-bist-clock,prx_top grt (BIST clocks on A_CLK nets),-0.514,-0.514,0.057,0,-,421593
