@@ -23,7 +23,6 @@ module prx_sram_model #(
 
   logic [WIDTH-1:0] memory [512];
   logic [WIDTH-1:0] read_word;
-  logic [8:0]       read_address;
   logic             faulty;
 
   // PORT SELECTION
@@ -37,28 +36,30 @@ module prx_sram_model #(
   wire [WIDTH-1:0] mask    = A_BIST_EN ? A_BIST_BM   : A_BM;
   wire [WIDTH-1:0] merged  = (memory[address] & ~mask) | (data & mask);
 
+  // A coupling fault, set by plusarg for the SRAMs whose MBIST_FAIL bits it
+  // names, lets a run see BIST report failing macros. A rising bit 0 in one
+  // word sets bit 0 of the word below it, so only a descending March element
+  // finds it.
+  localparam logic [8:0] AGGRESSOR_ADDRESS = 9'h156;
+  localparam logic [8:0] VICTIM_ADDRESS = 9'h155;
+
   // ARRAY
   // A write with A_REN high also drives the written word out.
   always @(posedge clock) begin
     if (enable && write) begin
       memory[address] <= merged;
+      if (faulty && address == AGGRESSOR_ADDRESS && merged[0] && !memory[address][0]) begin
+        memory[VICTIM_ADDRESS][0] <= 1'b1;
+      end
       if (read) begin
         read_word <= merged;
       end
     end else if (enable && read) begin
       read_word <= memory[address];
     end
-    if (enable && read) begin
-      read_address <= address;
-    end
   end
 
-  // One cell stuck at one, bit 0 of a word in the middle of the array, set by
-  // plusarg for the SRAMs whose MBIST_FAIL bits it names, lets a run see BIST
-  // report failing macros. Only a test that walks every address finds it.
-  localparam logic [8:0] FAULT_ADDRESS = 9'h155;
-
-  assign A_DOUT = (faulty && read_address == FAULT_ADDRESS) ? (read_word | {{(WIDTH - 1){1'b0}}, 1'b1}) : read_word;
+  assign A_DOUT = read_word;
 
   // INSTANCE TAG
   function automatic bit contains(string text, string part);

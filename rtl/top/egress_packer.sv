@@ -192,6 +192,7 @@ module egress_packer (
   logic       reading;
   logic       want;
   logic       check_pending;
+  logic [3:0] check_start;
   logic       quiet;
   logic       packet_clk;
   logic [7:0] load_call;
@@ -203,10 +204,12 @@ module egress_packer (
     if (!rst_n) begin
       check_call <= 8'd0;
       check_pending <= 1'b0;
+      check_start <= 4'd0;
       quiet <= 1'b0;
     end else begin
       check_call <= pick_call;
       check_pending <= pending[pick_call];
+      check_start <= start[pick_call];
       quiet <= ~write_valid & ~clear_all & ~commit;
     end
   end
@@ -232,7 +235,7 @@ module egress_packer (
 
   always_ff @(posedge packet_clk) begin
     load_call <= check_call;
-    load_start <= start[check_call];
+    load_start <= check_start;
     load_plen <= plen;
   end
 
