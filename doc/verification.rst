@@ -22,16 +22,16 @@ Runs
    * - ``test=resets``
      - Each reset alone in mid-traffic, with an access in the first cycle after each reset ends.
    * - ``test=bist``
-     - BIST of all 18 SRAMs through the TAP in mid-traffic, with a stuck bit in some SRAMs, the discard accounting, and no stale octet after the run.
+     - BIST of all 18 SRAMs through the TAP in mid-traffic, with a coupling fault in some SRAMs that only a descending March element finds, a run no shorter than ten accesses a word, the discard accounting, and no stale octet after the run.
    * - ``test=heads``
      - Preloaded delay-line heads at all eight phases within a word.
 
-Figures, from ``signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants``: every run passes, coverage is 96.5% of lines and 95.1% of branches, and the mutants check catches 27 of 30 over all modules and 15 of 20 in control logic.
+Figures, from ``signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants``: every run passes, coverage is 96.5% of lines and 95.1% of branches, and the mutants check catches 27 of 30 over all modules and 15 of 20 in control logic. The partition's own configuration draws its mutants from the partition's modules alone. There the bench catches 25 of 30 over all modules, one short of the bar of 26, and 16 of 20 in control logic, and the miss stands in signoff/pending.
 
 Surviving mutants
 -----------------
 
-Each survivor was run against the bench by hand and passes every run. None is reachable through the ports within the interface contract, for the reasons below.
+Each survivor of the top's draw was run against the bench by hand and passes every run. None is reachable through the ports within the interface contract, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +54,8 @@ Each survivor was run against the bench by hand and passes every run. None is re
      - it changes only how many cycles an abandoned transfer takes to end in ERROR when core-ready falls
    * - the AHB slave's ``state == OPEN`` stuck at 1
      - the slave leaves OPEN only while it owns the data phase, when HREADY equals its own low HREADYOUT, so any other value breaks AHB-Lite
+
+The partition's own draw leaves five survivors over all modules. The SRAM wrapper's read enable held high during writes (two draws) only reloads a read register that is used in the cycle after its own read. An output register without reset is hidden by the simulator's zero start. The reset synchronizer's bypass moves the partitions' sweep two cycles earlier, and core-ready hides it. One clock gate's inverted clock moves a serial precompute half a cycle, which its result does not show. A better test for any of them is open.
 
 Own checks
 ----------
