@@ -3,6 +3,7 @@ prx_part,bench_decision_latency,27
 prx_part,bench_pass_cycles,39
 prx_part,bench_traffic_end_ns,155859
 prx_part,bench_traffic_start_ns,10691
+prx_part,bench_workload_cycles,19072
 prx_part,cell_area_um2,434652
 prx_part,core_area_um2,1.6287e+06
 prx_part,die_area_um2,1.66877e+06

@@ -215,6 +215,15 @@ module prx_tb;
     wait (highway_finished);
 
     egress_final_check();
+
+    // The power-virus workload is specified as a run of at most 20,000 core cycles.
+    if (test_name == "workload") begin
+      $display("FIGURE workload_cycles %0d", int'($realtime / core_period_ns));
+      if ($realtime > 20000.0 * core_period_ns) begin
+        fail($sformatf("the workload ran %0.0f core cycles, over 20,000", $realtime / core_period_ns));
+      end
+    end
+
     $display("%t run %s: %0d egress words in %0d packets, %0d optional packets sent and %0d missing, %0d AHB transfers",
              $realtime, test_name, egress_words_seen, egress_packets_seen, egress_optional_seen,
              egress_optional_skipped, ahb_completed);

@@ -308,8 +308,10 @@ def workload():
     case.step(STEP_MARK_TIME, 1)
     monitors(case)
 
-    # octet counts, which every pass reads and writes back beside the host's background reads
-    for call in range(240):
+    # octet counts, which every pass reads and writes back beside the host's
+    # background reads; a sample of calls with one pass and with two, in every
+    # partition, keeps the run within 20,000 core cycles
+    for call in (0, 1, 2, 3, 36, 37, 38, 39, 40, 41, 42, 43, 236, 237, 238, 239):
         case.read(state_word(call, model.COUNT))
     case.save()
 

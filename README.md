@@ -31,7 +31,7 @@ Closed:
 
 - Specification (doc/plan.rst, doc/pass_schedule.rst), interface specification (doc/interface.rst), design review table (doc/design_review.rst), integration notes (doc/integration.rst), floorplan and clocking notes (doc/floorplan.rst, doc/clocking.rst), verification notes (doc/verification.rst).
 - Bit-exact reference model (model/prx_model.py) with its self-test and pytest cases.
-- RTL of both levels. The self-checking bench passes all seven runs on RTL. At the top's level coverage is 96.5% of lines and 95.1% of branches, and mutants are caught 27 of 30 over all modules (bar 26) and 15 of 20 in control logic (bar 14).
+- RTL of both levels. The self-checking bench passes all seven runs on RTL. At the top's level coverage is 96.5% of lines and 95.1% of branches, and mutants are caught 27 of 30 over all modules (bar 26) and 14 of 20 in control logic (bar 14).
 - Constraints for `func`, `shift` and `mbist` at both levels, and the flow with our own floorplan, macro and pin placement, power grid, scan, clock-balance, trunk and ECO scripts.
 - The partition, through its whole sign-off run but for its own mutant draw.
 - Our own checks: four-state reset simulation, scan shift of all 19 chains, floorplan and scan settings, flat timing, clock insertion and skew, summed IR drop and outline, each seen to fail on a planted fault.
