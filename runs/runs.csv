@@ -16,3 +16,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 009-part-eco,prx_part route (ECO from sign-off's extraction),0.430,0.000,0.020,0,0,434652
 010-top-grid-constraints,prx_top grt (new grid and flow constraints),-0.388,-0.388,-0.141,0,-,420838
 011-top-bist-clock,prx_top grt (BIST clocks on A_CLK nets),-0.514,-0.514,0.057,0,-,421593
+012-top-packer-register,prx_top grt (packer register),-0.759,-0.898,-0.146,0,-,424033
