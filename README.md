@@ -4,14 +4,14 @@ Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-acce
 
 ![The routed partition after its ECO, run 009](runs/prx_part_eco.png)
 
-**Status: not signed off.** The partition is routed to GDS and its whole sign-off run passes 27 groups, DRC, LVS, timing in every mode and corner, gate-level simulation, equivalence, crossings, power, IR drop and the record among them. Only its own mutant draw is open (25 of 30 caught, bar 26; signoff/pending). The top is placed with its own clock trunk, tree and grid and judged at global route, and its detailed routing, GDS and sign-off are open. The egress packer's RTL changed after the top's last layout (commit `5f5ca33`, a register that run 011's setup miss called for), so the top's next run starts from synthesis. The figures below come from commit `2397331` and the runs named beside them.
+**Status: not signed off.** The partition is routed to GDS and its whole sign-off run passes 27 groups, DRC, LVS, timing in every mode and corner, gate-level simulation, equivalence, crossings, power, IR drop and the record among them. Only its own mutant draw is open (25 of 30 caught, bar 26; signoff/pending). The top is placed with its own clock trunk, tree and grid and judged at global route, and its detailed routing, GDS and sign-off are open. The top's latest run (012) takes the packer's new register (commit `5f5ca33`) from synthesis to global route with no overflow, and shows -0.76 ns of setup on the TAP's TDO recovery from `jtag_trst_n` and -0.146 ns of hold. The figures below come from commit `2397331` and the runs named beside them.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty, every mode | 0 | `prx_part` +0.079 ns (sign-off, extracted); `prx_top` -0.514 ns at placement parasitics, +0.020 ns at global route, on one packer path (estimate) | runs/020 and the record run, runs/011 |
-| hold, fast corner, every mode | 0 | `prx_part` +0.013 ns (sign-off); `prx_top` +0.057 ns at global route (estimate) | record run, runs/011 |
+| setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty, every mode | 0 | `prx_part` +0.079 ns (sign-off, extracted); `prx_top` +0.43 ns at placement, -0.76 ns at global route on the TAP's reset recovery (estimate) | record run, runs/012 |
+| hold, fast corner, every mode | 0 | `prx_part` +0.013 ns (sign-off); `prx_top` -0.146 ns at global route, 7 endpoints (estimate) | record run, runs/012 |
 | pass length | at most 44 cycles | 39 | `test=workload`, `FIGURE pass_cycles` |
 | decision latency, first delay-line read to registered decision | at most 28 cycles | 27 | `test=workload`, `FIGURE decision_latency` |
 | core insertion delay, `core_clk` port to any flop or SRAM | at most 5.1 ns | 4.69 ns at the top's tree (estimated parasitics); 2.21 ns inside the partition | runs/008, record run |
@@ -39,7 +39,7 @@ Closed:
 Open:
 
 - The partition's own mutant draw: 25 of 30 over all modules against 26 (signoff/pending, doc/verification.rst).
-- Top: a run from synthesis with the packer's new register, detailed routing, GDS, hold at the AHB port registers, one clock buffer over the fanout limit, and the whole sign-off run. The top's own cells take 1.2% to 1.4% of drop before scaling, above the 1.0% share of the plan, though the sums stay under 2%.
+- Top: the TAP's TDO recovery from `jtag_trst_n` and hold at global route (run 012), detailed routing, GDS, hold at the AHB port registers, one clock buffer over the fanout limit, and the whole sign-off run. The top's own cells take 1.2% to 1.4% of drop before scaling, above the 1.0% share of the plan, though the sums stay under 2%.
 - Flat timing across the hierarchy and BIST through the TAP on the top's final netlist.
 - `make handoff` and `make signoff` are written but have not been run end to end.
 - No run brings the ingress FIFO to 9 or 15 entries from the ports, and BIST is started at two points of a pass only (doc/verification.rst).
