@@ -4,7 +4,7 @@ Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-acce
 
 ![The routed partition after its ECO, run 009](runs/prx_part_eco.png)
 
-**Status: not signed off.** The partition is routed to GDS and its whole sign-off run passes 27 groups, DRC, LVS, timing in every mode and corner, gate-level simulation, equivalence, crossings, power, IR drop and the record among them. Only its own mutant draw is open (25 of 30 caught, bar 26; signoff/pending). The top is placed with its own clock trunk, tree and grid and judged at global route, and its detailed routing, GDS and sign-off are open. The top's latest run (012) takes the packer's new register (commit `5f5ca33`) from synthesis to global route with no overflow, and shows -0.76 ns of setup on the TAP's TDO recovery from `jtag_trst_n` and -0.146 ns of hold. The figures below come from commit `2397331` and the runs named beside them.
+**Status: not signed off.** The partition is routed to GDS and its whole sign-off run passes 27 groups, DRC, LVS, timing in every mode and corner, gate-level simulation, equivalence, crossings, power, IR drop and the record among them. Only its own mutant draw is open (25 of 30 caught, bar 26; signoff/pending). The top is placed with its own clock trunk, tree and grid and judged at global route, and its detailed routing, GDS and sign-off are open. The top's latest run (012) takes the packer's new register (commit `5f5ca33`) from synthesis to global route with no overflow, and shows -0.76 ns of setup on the TAP's TDO recovery from `jtag_trst_n` and -0.146 ns of hold. The figures below come from commit `4980adb` and the runs named beside them.
 
 ## Targets and results
 
