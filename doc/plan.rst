@@ -310,3 +310,8 @@ Power and IR drop
 The requirement is a static drop of at most 2% per rail at 1.25 times the power-virus power. Static drop is linear in current, so that is 1.6% at the workload's own power. We split it into 0.6% inside a partition and 1.0% at the top, which are the specification's limits at each level, and our own script adds the top's drop at each partition's supply pins to that partition's own drop, for each instance and rail, and scales the sum by 1.25.
 
 Supply enters through five VDD and five VSS taps on TopMetal2 along each of the north and south edges. The partitions' grid is Metal1 rails, Metal5 straps and TopMetal1 straps that are the partition's supply pins, with via stacks down to the turned coefficient banks' Metal4 stripes. The top adds TopMetal1 straps in the margins, channels and spine, TopMetal2 across the die, and Metal5 straps over the ring SRAMs.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``5f5ca33``, the last change to rtl/, which the first routed runs of both levels were built from. A later change to rtl/ needs a reason from a timing or sign-off report, a design review finding or a failing test, and the commit message names it.

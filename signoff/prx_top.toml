@@ -93,3 +93,31 @@ reason = "fail bits settle a cycle before done rises and are captured by the TAP
 workload = "test=workload,preload=preload,preload_ns=6000"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Feed points from the core ring, five per net on each of the north and south
+# edges, as flow/top_power_sources.tcl writes them into power_sources.txt for
+# this floorplan. A new floorplan needs them copied again.
+sources.VDD = [
+  ["TopMetal2", 357.46, 2307.76],
+  ["TopMetal2", 1012.37, 2307.76],
+  ["TopMetal2", 1667.28, 2307.76],
+  ["TopMetal2", 2322.19, 2307.76],
+  ["TopMetal2", 2977.10, 2307.76],
+  ["TopMetal2", 357.46, 39.76],
+  ["TopMetal2", 1012.37, 39.76],
+  ["TopMetal2", 1667.28, 39.76],
+  ["TopMetal2", 2322.19, 39.76],
+  ["TopMetal2", 2977.10, 39.76],
+]
+sources.VSS = [
+  ["TopMetal2", 357.46, 2332.96],
+  ["TopMetal2", 1012.37, 2332.96],
+  ["TopMetal2", 1667.28, 2332.96],
+  ["TopMetal2", 2322.19, 2332.96],
+  ["TopMetal2", 2977.10, 2332.96],
+  ["TopMetal2", 357.46, 64.96],
+  ["TopMetal2", 1012.37, 64.96],
+  ["TopMetal2", 1667.28, 64.96],
+  ["TopMetal2", 2322.19, 64.96],
+  ["TopMetal2", 2977.10, 64.96],
+]
