@@ -57,7 +57,23 @@ Each survivor of the top's draw but the count read-back's was run against the be
    * - the AHB slave's ``state == OPEN`` stuck at 1
      - the slave leaves OPEN only while it owns the data phase, when HREADY equals its own low HREADYOUT, so any other value breaks AHB-Lite
 
-The partition's own draw leaves five survivors over all modules. The SRAM wrapper's read enable held high during writes (two draws) only reloads a read register that is used in the cycle after its own read. An output register without reset is hidden by the simulator's zero start. The reset synchronizer's bypass moves the partitions' sweep two cycles earlier, and core-ready hides it. One clock gate's inverted clock moves a serial precompute half a cycle, which its result does not show. A better test for any of them is open.
+The partition's own draw leaves five survivors over all modules, one short of its bar. We looked for a run within the interface contract for each of them and found none, for the reasons below. The partition is tested only through the top's ports, and the bench does not look inside the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test reaches it
+   * - the functional read enable of coefficient bank 0 held high during writes
+     - the macro then drives the written word out, and the wrapper's read register takes it one cycle after the write. Every cycle that writes one bank reads the other, so the written word sits in that register only in cycles in which the lanes take the other bank's word or none
+   * - the BIST read enable of the state store held high during writes
+     - the same write-through, in March elements that read a word and write it in the next cycle. The comparator takes the read register at the edge on which the written word would replace it, so it always sees the read
+   * - ``dec_seq`` without reset
+     - the top takes the decision fields only in a cycle with ``dec_valid``, and every ``dec_valid`` pulse reloads them, so the value left from before a core reset never crosses into the top. A core reset in mid-traffic (``test=resets``) shows no difference
+   * - the partition's reset synchronizer bypassed
+     - the partitions then leave reset two core cycles early, together with the top's logic, so their sweeps end and core-ready rises two cycles early. The specification says only that core-ready rises after the sweeps, and its rise reaches the ports through synchronizers into ``hclk`` and ``tdm_clk``. ``test=resets`` gives the same AHB trace, response by response, with and without the mutant
+   * - the inverted clock of the gate in front of the shaping limits
+     - the limit registers load at the falling edge inside the precompute's last step instead of at the edge that ends it. Their input is loaded at the edge that begins that step, and the step comes after the running pass has used the old limits in its cycles 22 and 23, so every pass uses the same values
 
 Own checks
 ----------
