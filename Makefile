@@ -57,12 +57,16 @@ layout:
 	$(MAKE) part-repair
 	$(MAKE) part-repair
 	$(MAKE) part-eco
+	$(MAKE) top-route
 	$(MAKE) top-final
 
+# Every step runs even when one before it fails, and the target fails at the end.
 signoff: layout
-	$(SIGNOFF) run signoff/prx_part.toml
-	$(SIGNOFF) run signoff/prx_top.toml
-	$(MAKE) checks own-checks
+	status=0; \
+	$(SIGNOFF) run signoff/prx_part.toml || status=1; \
+	$(SIGNOFF) run signoff/prx_top.toml || status=1; \
+	$(MAKE) checks own-checks || status=1; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # The netlists are the ones sign-off writes from the final layout, so a whole

@@ -16,7 +16,7 @@ PART_RESULTS = $(FLOW_BUILD)/prx_part/results/ihp-sg13g2/prx_part/base
 TOP_RESULTS = $(FLOW_BUILD)/prx_top/results/ihp-sg13g2/prx_top/base
 
 .PHONY: part-synth part-floorplan part-place part-timing part-abstract part-check part-check-bad
-.PHONY: part-cts part-route part-repair part-eco part-final part-clock top-cts top-route top-final top-repair top-clock
+.PHONY: part-cts part-route part-repair part-eco part-final part-clock top-cts top-route top-final top-clock
 .PHONY: top-synth top-floorplan top-place top-timing top-check ci-place flow-clean part-orfs top-orfs part-picture top-picture
 
 # PARTITION
@@ -107,17 +107,12 @@ top-timing:
 top-cts:
 	$(TOP_FLOW) cts
 
+# The top's detailed route runs on twelve threads, since nothing runs beside it.
 top-route:
-	$(TOP_FLOW) route
+	$(TOP_FLOW) NUM_CORES=12 route
 
 top-final:
 	$(TOP_FLOW) finish
-
-# Repair on the routed top from the final stage's parasitics, as for the
-# partition, then the final stage again
-top-repair:
-	$(TOP_FLOW) run RUN_SCRIPT=$(PRX_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
-	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 top-clock:
 	$(foreach corner,slow fast,$(TOP_FLOW) CORNERS=$(corner) run RUN_SCRIPT=$(PRX_ROOT)/flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_$(corner) &&) true

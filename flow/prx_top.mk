@@ -66,3 +66,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PRX_ROOT)/flow/top_antennas.tcl
 # Metal3 and 0.1 on Metal5, global routing overflowed there. The top has
 # fewer cells than the partition, so it keeps less in reserve.
 export PRX_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0
+
+# The detailed router stalled near 6,000 markers after six iterations of 26
+# minutes each. Global routing's guides are densest in the spine between
+# x = 1,750 and 2,300 um, where the egress packer sits. The first full pass
+# stops the router after four iterations and lists the markers that remain.
+export DETAILED_ROUTE_END_ITERATION = 4

@@ -1,6 +1,10 @@
 include = "signoff/prx_top.limits.toml"
 design = "designs/prx_top.json"
 
+# The top holds the four partitions' layouts, so layout checks take several
+# times the partition's.
+patience = 3
+
 [files]
 synth = "build/flow/prx_top/results/ihp-sg13g2/prx_top/base/1_2_yosys.v"
 odb = "build/flow/prx_top/results/ihp-sg13g2/prx_top/base/6_final.odb"
