@@ -70,5 +70,8 @@ export PRX_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0
 # The detailed router stalled near 6,000 markers after six iterations of 26
 # minutes each. Global routing's guides are densest in the spine between
 # x = 1,750 and 2,300 um, where the egress packer sits. The first full pass
-# stops the router after four iterations and lists the markers that remain.
-export DETAILED_ROUTE_END_ITERATION = 4
+# stops the router after two iterations (12,082 markers, no fewer than after
+# three) and skips the antenna rounds after it, each of which would route the
+# whole spine again. The markers that remain are listed.
+export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
