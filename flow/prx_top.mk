@@ -10,6 +10,7 @@ export ADDITIONAL_LEFS += $(PART_VIEWS)/prx_part.lef
 export ADDITIONAL_TYP_LIBS += $(PART_VIEWS)/prx_part_typ.lib
 export ADDITIONAL_SLOW_LIBS += $(PART_VIEWS)/prx_part_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PART_VIEWS)/prx_part_fast.lib
+export ADDITIONAL_GDS += $(PART_VIEWS)/6_final.gds
 
 # SYNTHESIS
 # The partition's RTL stays out, so slang takes prx_part from its Liberty view.
@@ -70,8 +71,8 @@ export PRX_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0
 # The detailed router stalled near 6,000 markers after six iterations of 26
 # minutes each. Global routing's guides are densest in the spine between
 # x = 1,750 and 2,300 um, where the egress packer sits. The first full pass
-# stops the router after two iterations (12,082 markers, no fewer than after
-# three) and skips the antenna rounds after it, each of which would route the
-# whole spine again. The markers that remain are listed.
+# stops the router after its iteration 2 (the router's last iteration is
+# inclusive) and skips the antenna rounds after it, each of which would route
+# the whole spine again. The markers that remain are listed.
 export DETAILED_ROUTE_END_ITERATION = 2
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -26,6 +26,12 @@ lef = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/prx_part.lef"
 gds = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/6_final.gds"
 lib = { slow = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/prx_part_slow.lib", typical = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/prx_part_typ.lib", fast = "build/flow/prx_part/results/ihp-sg13g2/prx_part/base/prx_part_fast.lib" }
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave without bursts tells NONSEQ from SEQ by nothing it does, so only HTRANS[1] (a transfer or not) is read"
+
 # MODES
 [[mode]]
 name = "func"
@@ -47,10 +53,16 @@ stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains stitched after global placement"
 
 # CROSSINGS
+# Names are those of the final netlist's registers.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "tdm_rst_n"]
 reason = "each port reset is asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_tdm_reset.second"]
+reason = "the highway's synchronized reset enters the core domain through a synchronizer of its own and acts synchronously there"
 
 [[crossing]]
 scheme = "static"
@@ -59,37 +71,37 @@ reason = "held at 0 in the functional and BIST modes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress_fifo.write_gray*", "u_ingress_fifo.read_gray*", "u_tdm_ingress.discard_gray*"]
-reason = "Gray-coded FIFO pointers and discard count, each bit synchronized into the other domain"
+from = ["u_ingress_fifo.write_gray*", "u_ingress_fifo.read_gray*", "u_tdm_ingress.discard_gray*", "u_ingress_fifo.write_bin[4]", "u_ingress_fifo.read_bin[4]", "u_tdm_ingress.discard_count[15]"]
+reason = "Gray-coded FIFO pointers and discard count, each bit synchronized into the other domain; a Gray code's top bit equals the binary top bit, so synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress_fifo.clear_request*", "u_ingress_fifo.tdm_clear*", "u_mbist_ctrl.core_ready*", "u_prx_regs.core_ready*"]
-reason = "FIFO clear handshake and the core-ready bit into the highway and hclk domains"
+from = ["u_ingress_fifo.clear_request", "u_ingress_fifo.u_clear_sync.sync_out", "u_mbist_ctrl.core_ready"]
+reason = "FIFO clear request and its acknowledge, and the core-ready bit into the highway and hclk domains"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.request*", "u_reg_bridge.acknowledge*", "u_reg_bridge.core_idle*", "u_prx_regs.irq*"]
+from = ["u_reg_bridge.request", "u_reg_bridge.acknowledge", "u_reg_bridge.core_idle", "u_prx_regs.irq"]
 reason = "register bridge handshake, its core-idle bit and the interrupt level"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_jtag_tap.start_tap*", "u_mbist_ctrl.mbist_done*", "u_mbist_ctrl.done*"]
+from = ["u_jtag_tap.mbist_start", "u_mbist_ctrl.done"]
 reason = "BIST start from the TAP and the done bit back into tck"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ingress_fifo.entry*"]
+from = ["u_ingress_fifo.g_entry[*].stored"]
 reason = "FIFO words, read only once the synchronized write pointer covers them"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bridge.*address*", "u_reg_bridge.*write_data*", "u_reg_bridge.*read_data*", "u_reg_bridge.*write_flag*"]
+from = ["u_reg_bridge.held_address", "u_reg_bridge.held_wdata", "u_reg_bridge.held_write", "u_reg_bridge.core_rdata"]
 reason = "bridge request and response fields, held from the request toggle until the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist_ctrl.fail*"]
+from = ["u_mbist_ctrl.part_fail", "u_mbist_ctrl.ring0_fail", "u_mbist_ctrl.ring1_fail"]
 reason = "fail bits settle a cycle before done rises and are captured by the TAP only with done"
 
 # POWER
