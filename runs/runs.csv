@@ -17,3 +17,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 010-top-grid-constraints,prx_top grt (new grid and flow constraints),-0.388,-0.388,-0.141,0,-,420838
 011-top-bist-clock,prx_top grt (BIST clocks on A_CLK nets),-0.514,-0.514,0.057,0,-,421593
 012-top-packer-register,prx_top grt (packer register),-0.759,-0.898,-0.146,0,-,424033
+013-top-first-route,prx_top signed off after a route stopped at iteration 2,-4.319,-97.150,-0.455,0,1878,424033

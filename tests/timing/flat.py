@@ -124,7 +124,7 @@ def find_levels(source, stages):
 
 
 def merged_spef(levels, corner):
-    """The flat design's SPEF at one corner, written once for each pair of sources."""
+    """The flat design's SPEF at one corner, written once for each pair of sources and kept, since a session at another corner may be reading its own."""
     top, part = levels["prx_top"].spefs[corner], levels["prx_part"].spefs[corner]
     merged = VIEWS / f"flat_{part.parent.name}_{part.stem}_{top.parent.name}_{top.stem}.spef"
     if merged.is_file() and merged.stat().st_mtime > max(top.stat().st_mtime, part.stat().st_mtime):
@@ -133,9 +133,6 @@ def merged_spef(levels, corner):
     run(["python3", str(HERE / "merge_spef.py"), "--top", str(top), "--part", str(part),
          "--instances", *PARTITIONS, "--out", str(partial)], merged.with_suffix(".log"))
     partial.replace(merged)
-    for other in VIEWS.glob("flat_*.spef"):
-        if other != merged:
-            other.unlink(missing_ok=True)
     return merged
 
 
