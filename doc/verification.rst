@@ -93,6 +93,23 @@ Own checks
    * - floorplan and scan settings
      - ``make part-check``
      - tests/cases/floorplan_bad
+   * - flat timing of both levels, every mode at the slow and fast corners
+     - ``make flat-timing``
+     - tests/cases/flat_timing_bad
+   * - flat clock insertion, skew, spread and SRAM lead
+     - ``make clock-tree``
+     - tests/cases/clock_tree_bad
+   * - IR drop summed over the levels at 1.25 times the workload's power
+     - ``make ir-sum``
+     - tests/cases/ir_bad
+   * - outline, starting utilisation and channels
+     - ``make outline``
+     - tests/cases/outline_bad
+
+Final netlists
+--------------
+
+In run 013 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed all 19 chains of the final top with the partitions' chains.
 
 Known gaps
 ----------

@@ -66,7 +66,9 @@ Each miss stands in signoff/pending with its figure and cause. The setup miss is
 Our own checks
 --------------
 
-On the final netlists and sign-off's outputs of both levels: the four-state check passes on both netlists (no control output unknown 1,000 core cycles after reset), the scan shift passes all 19 chains of the top with the partitions' chains, the outline check passes, and the summed drop is at most 0.242% (VDD, at 1.25 times the workload's power) against 2%, 0.151% at a partition's pins. The flat timing and clock-tree scripts first failed here on their own merge of the two levels' SPEF, which assumed a '/' divider where sign-off's extraction writes '|'; the merge now reads the divider from the SPEF.
+On the final netlists and sign-off's outputs of both levels: the four-state check passes on both netlists (no control output unknown 1,000 core cycles after reset), the scan shift passes all 19 chains of the top with the partitions' chains, the outline check passes, and the summed drop is at most 0.242% (VDD, at 1.25 times the workload's power) against 2%, 0.151% at a partition's pins. The flat timing and clock-tree scripts first failed here on their own merge of the two levels' SPEF. It joins instances with '/' and escapes the '/' of flat names, but kept the header's divider, and sign-off's extraction writes '|', so 166,840 drivers inside the partitions went unannotated. The merge now writes '/' as the divider. The flat timing script's own annotation check failed those sessions, as it should.
+
+With the merge mended, ``make flat-timing`` passes 10 of 18 items: setup -4.445 ns and hold -0.501 ns at the slow corner in func and mbist, and hold -0.171 ns at the fast corner in every mode, all in the egress packer; shift meets setup by 0.546 ns. ``make clock-tree`` passes 19 of 26: flat insertion is 5.80 ns and skew 2.07 ns, both at the top's packer registers (3.42 to 5.49 ns), the taps' balance is 0.69 ns, each partition spreads 0.26 to 0.27 ns, and coefficient bank 0's SRAM clock leads its read registers by 0.22 ns in every partition against the 0.1 ns share.
 
 Next
 ----

@@ -89,21 +89,8 @@ class Spef:
                     raise SpefError(f"{self.path}:{number}: unexpected line: {line}")
 
 
-def divider_of(spef):
-    for line in spef.header:
-        words = line.split()
-        if words[0] == "*DIVIDER" and len(words) == 2:
-            return words[1]
-    raise SpefError(f"{spef.path}: no *DIVIDER line")
-
-
-# The top's divider joins an instance to the names inside it. Sign-off's
-# extraction writes '|', so the '/' of a flat netlist's names stays plain.
-DIVIDER = "/"
-
-
 def escape_divider(name):
-    return re.sub(r"(?<!\\)" + re.escape(DIVIDER), lambda match: "\\" + DIVIDER, name)
+    return re.sub(r"(?<!\\)/", r"\\/", name)
 
 
 def internal_index(node):
@@ -130,10 +117,6 @@ def unit_scale(top, part, key):
 
 
 def merge(top, part, instances):
-    global DIVIDER
-    DIVIDER = divider_of(top)
-    if divider_of(part) != DIVIDER:
-        raise SpefError(f"the SPEFs use different dividers, {DIVIDER} and {divider_of(part)}")
     c_scale = unit_scale(top, part, "*C_UNIT")
     r_scale = unit_scale(top, part, "*R_UNIT")
     part_ports = {port[0] for port in part.ports}
@@ -163,7 +146,7 @@ def merge(top, part, instances):
             offset += highest + 1
     for instance in instances:
         for name in part_nets:
-            rename.setdefault((instance, name), (f"{instance}{DIVIDER}{escape_divider(name)}", 0))
+            rename.setdefault((instance, name), (f"{instance}/{escape_divider(name)}", 0))
 
     def node_name(instance, node):
         net_name, index = internal_index(node)
@@ -175,7 +158,7 @@ def merge(top, part, instances):
         cell, colon, pin = node.rpartition(":")
         if not colon:
             raise SpefError(f"partition node {node} is neither a port, a pin nor an internal node")
-        return f"{instance}{DIVIDER}{escape_divider(cell)}:{pin}"
+        return f"{instance}/{escape_divider(cell)}:{pin}"
 
     def top_node(node):
         cell, colon, pin = node.rpartition(":")
@@ -191,8 +174,11 @@ def merge(top, part, instances):
                for row in inner["res"]]
         return conn, cap, res
 
+    # Sign-off's extraction writes '|' as its divider, so a flat netlist's '/'
+    # is a plain character there. The merge joins instances with '/' and
+    # escapes every other '/', so the header must name '/'.
     out = []
-    out.extend(top.header)
+    out.extend("*DIVIDER /" if line.split()[0] == "*DIVIDER" else line for line in top.header)
     for key, value in top.units.items():
         if not any(line.startswith(key) for line in top.header):
             out.append(f"{key} {value}")
