@@ -4,7 +4,7 @@ Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-acce
 
 ![The top routed for the first full pass, run 013](runs/prx_top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have had a whole sign-off run in every mode at the slow, typical and fast corners. The partition's run is OPEN: 27 groups pass, DRC, LVS and timing among them, and only its own mutant draw is open (25 of 30 caught, bar 26). The top's run (run 013) FAILS: 20 groups pass, gate-level simulation with BIST of all 18 SRAMs through the TAP, equivalence, power and IR drop among them, but the first pass stopped the top's router with 12,504 markers, 70% of them where the egress packer sits in the spine, and routing, DRC, LVS, antennas, timing, clock slew and the electrical limits fail on it. Every miss stands in signoff/pending with its figure and cause. RTL freeze is declared at commit `5f5ca33` (doc/plan.rst). The figures below come from commit `0a342df` (the top's run used the sign-off configuration of `09420cc`; `0a342df` then renamed the crossings after the final netlist and listed `ahb_htrans[0]` as unread) and the runs named beside them.
+**Status: not signed off.** Both levels are routed to GDS and have had a whole sign-off run in every mode at the slow, typical and fast corners. The partition's run is OPEN: 27 groups pass, DRC, LVS and timing among them, and only its own mutant draw is open (25 of 30 caught, bar 26). The top's run (run 013) FAILS: 20 groups pass, gate-level simulation with BIST of all 18 SRAMs through the TAP, equivalence, power and IR drop among them, but the first pass stopped the top's router with 12,504 markers, 70% of them where the egress packer sits in the spine, and routing, DRC, LVS, antennas, timing, clock slew and the electrical limits fail on it. Every miss stands in signoff/pending with its figure and cause. RTL freeze is declared at commit `5f5ca33` (doc/plan.rst). The sign-off figures below come from commit `0a342df` (the top's run used the sign-off configuration of `09420cc`; `0a342df` then renamed the crossings after the final netlist and listed `ahb_htrans[0]` as unread), our own checks' figures from commit `e14d05b`, and the runs named beside them.
 
 ## Targets and results
 
@@ -47,6 +47,7 @@ Open:
 - Flat timing misses in func and mbist (setup -4.445 ns, hold -0.501 ns, all at the egress packer), and the flat clock tree misses insertion (5.80 ns), skew (2.07 ns) and the taps' balance (0.69 ns), all set by the top's registers on this route. Coefficient bank 0's SRAM clock leads its read registers by 0.22 ns in each partition with sign-off's slow extraction, over the 0.1 ns share, though the partition's sign-off timing passes.
 - The partition's own mutant draw: 25 of 30 against 26. No run within the interface contract reaches the five survivors (doc/verification.rst), and the top's `levels` check stays open while it does.
 - `make signoff` has not run end to end from a clean checkout; its steps ran one by one in this pass.
+- `make handoff` ran on these results. Its mode SDC files source `constraints/prx_*.sdc` by repository path, and the port budgets use the sign-off command's `at_mean_arrival`, so the hand-off constraints serve only beside the repository and that command.
 - No run brings the ingress FIFO to 9 or 15 entries from the ports, and BIST is started at two points of a pass only (doc/verification.rst).
 
 ## Tools
