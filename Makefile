@@ -51,7 +51,8 @@ ci: mutants ci-place early ci-checks model-test
 
 # LAYOUT AND SIGN-OFF
 # The partition's two repair rounds and its ECO follow the route in the
-# order of runs 007 and 009. The top is built on the partition's views.
+# order of runs 007 and 009. The top is built on the partition's views, and
+# its repair round and ECO follow in the order of run 014.
 layout:
 	$(MAKE) part-final
 	$(MAKE) part-repair
@@ -59,6 +60,8 @@ layout:
 	$(MAKE) part-eco
 	$(MAKE) top-route
 	$(MAKE) top-final
+	$(MAKE) top-repair
+	$(MAKE) top-eco
 
 # Every step runs even when one before it fails, and the target fails at the end.
 signoff: layout

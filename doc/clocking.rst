@@ -60,7 +60,7 @@ flow/top_clock_trunk.tcl runs before the tree builder at the top.
 
 - It sorts the sinks of ``core_clk`` into groups: the two partitions of the west column, the two of the east column, and the top's own registers, clock gates and ring SRAMs in four bands of equal width along the spine.
 - It places ``sg13g2_buf_16`` trunk buffers every 500 um from the port, along the south margin to the west margin, north to the middle of the spine and east along it, with an ``sg13g2_buf_8`` tap for each group at the group's mean x.
-- The tree builder then runs only on the band taps' nets, the other clocks' roots and every gated net (``-clk_nets``), so the trunk is not buffered again.
+- The tree builder then runs only on the band taps' nets, the other clocks' roots and the gated nets with more than six registers (``-clk_nets``), so the trunk is not buffered again. A gate with six registers or fewer drives them itself. In run 013 the builder had given each of the packer's 256 five-register nets a root and leaf buffers of its largest size, 768 ``sg13g2_buf_16`` in all, which were added after placement into the densest part of the spine.
 
 After the tree, flow/top_clock_pad.tcl pads each tap as a whole with ``sg13g2_buf_4`` stages, until its sinks reach up to the latest group. A partition's clock pin counts with the middle of the clock tree arcs in its slow view, so the top's registers are balanced against the partitions' registers rather than against their pins. flow/clock_balance.tcl then trims the leaves with a spread of 0.3 ns, which with the partition's own 0.28 ns stays within the 0.7 ns of skew.
 

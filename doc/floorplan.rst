@@ -114,7 +114,9 @@ flow/top_size.tcl sizes the top from the partition's abstract and the top's own 
    * - die
      - 3335.52 x 2396.52 um
 
-The north row stands at R0 (``u_part0``) and MY (``u_part1``), the south row at MX (``u_part2``) and R180 (``u_part3``), so every partition's pin group faces the spine. The rings (``u_egress_ring.u_ring0`` and ``u_ring1``) stand upright at the spine's east end, a halo below the north row, with their pins facing south over the register band. In the first top run they stood in the middle of a 253 um spine, their read registers were pushed into the south margin, and setup missed by 0.59 ns (runs/003-top-ring-registers.rst). The 40 um channels take soft blockages.
+The north row stands at R0 (``u_part0``) and MY (``u_part1``), the south row at MX (``u_part2``) and R180 (``u_part3``), so every partition's pin group faces the spine. The rings (``u_egress_ring.u_ring0`` and ``u_ring1``) stand upright at the spine's east end, a halo below the north row, with their pins facing south over the register band. In the first top run they stood in the middle of a 253 um spine, their read registers were pushed into the south margin, and setup missed by 0.59 ns (runs/003-top-ring-registers.rst). The 40 um channels take soft blockages, and so do the margins beside the partitions, so the placer keeps the port registers of the AHB and test ports where their channels meet the spine. In run 013 it had put the AHB slave's address registers into the north margin, 1,050 um from the spine, where their gated clock arrived with 542 ps of slew, and hold buffers found no legal site there at a lower density. Repair buffers may still use the margins.
+
+The top's cells fill about half of the spine. The placer runs at a density of 0.50 rather than the kit's 0.65, which in run 013 packed the egress packer to 0.66 in the middle of the spine, left its west end near 0.3, and stalled the detailed router at about 6,000 markers there.
 
 Ports are constrained to their edges by flow/top_pins.tcl: ``tdm_`` on the west edge and ``egr_`` on the east edge, both level with the spine, ``ahb_`` on the north edge and ``jtag_``, ``scan_`` and ``test_mode`` on the south edge, each group centred on its channel, and ``core_clk`` and ``core_rst_n`` within 100 um of the southwest corner.
 

@@ -30,6 +30,11 @@ export PDN_TCL = $(PRX_ROOT)/flow/top_pdn.tcl
 export POST_PDN_TCL = $(PRX_ROOT)/flow/top_power_sources.tcl
 
 # PLACEMENT
+# The top's cells fill about half of the spine. At the kit's default density
+# of 0.65 the placer packed the egress packer to 0.66 in the middle of the
+# spine and left its west end at 0.3, and the detailed router stalled there
+# (run 013). At 0.50 every part of the spine stands near its mean.
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PRX_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PRX_ROOT)/flow/top_pins.tcl
 
@@ -44,6 +49,10 @@ export PRX_SCAN_CHAINS = core_clk {16} ahb_hclk {17} tdm_clk {18}
 export PRE_CTS_TCL = $(PRX_ROOT)/flow/top_clock_trunk.tcl
 export PRX_TRUNK_STEP = 500
 export PRX_TRUNK_BANDS = 4
+
+# A clock gate drives up to six registers without a tree: its Liberty gives
+# 105 ps of output slew at 23 fF at the typical corner, against 150 ps.
+export PRX_GATE_SINKS = 6
 
 # The taps are padded to the partitions' registers, whose latency comes from
 # the slow view, and the leaves are then trimmed as in the partition. 0.3 ns
@@ -68,11 +77,3 @@ export PRE_GLOBAL_ROUTE_TCL = $(PRX_ROOT)/flow/top_antennas.tcl
 # fewer cells than the partition, so it keeps less in reserve.
 export PRX_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0
 
-# The detailed router stalled near 6,000 markers after six iterations of 26
-# minutes each. Global routing's guides are densest in the spine between
-# x = 1,750 and 2,300 um, where the egress packer sits. The first full pass
-# stops the router after its iteration 2 (the router's last iteration is
-# inclusive) and skips the antenna rounds after it, each of which would route
-# the whole spine again. The markers that remain are listed.
-export DETAILED_ROUTE_END_ITERATION = 2
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -6,12 +6,27 @@
 # pads the clock leaves again, repairs the design rules and then hold and
 # setup, and routes only the nets that changed. The database before it is
 # kept as 5_route_unrepaired.odb.
+#
+# With PRX_ECO_PARASITICS the same round is the top's last ECO, judged with
+# sign-off's own extraction of the slow and fast corners, and the database
+# before it is kept as 5_route_pre_eco.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_unrepaired.odb
+set round repair
+set kept_as 5_route_unrepaired.odb
+if {[info exists ::env(PRX_ECO_PARASITICS)]} {
+  set round eco
+  set kept_as 5_route_pre_eco.odb
+}
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/$kept_as
 set ::clock_tree_built 1
 read_sdc $::env(PRX_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$round eq "eco"} {
+  read_spef -corner slow $::env(PRX_ECO_PARASITICS)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(PRX_ECO_PARASITICS)/fast_1p32V_m40C.spef
+} else {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
@@ -83,15 +98,15 @@ foreach name [dict keys $changed] {
     incr rerouted
   }
 }
-puts "routed repair: [dict size $changed] nets changed, $rerouted lose their wires"
+puts "routed $round: [dict size $changed] nets changed, $rerouted lose their wires"
 
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_${round}_drc.rpt -verbose 1
 if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_${round}_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${round}_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -100,20 +100,32 @@ puts "Trunk: $count buffers"
 # TREES BELOW THE TAPS
 # With a list of nets the builder leaves the trunk alone, but it then builds
 # only what is listed: the register taps, every other clock's root and every
-# gated net. The builder splits the names at spaces itself, so they go as
-# one string, escapes and all.
+# gated net with more than PRX_GATE_SINKS registers. The builder splits the
+# names at spaces itself, so they go as one string, escapes and all.
 set tree_nets [lmap name $tap_nets {if {[string match *part_* $name]} continue; set name}]
 foreach port_name {ahb_hclk tdm_clk jtag_tck} {
   lappend tree_nets $port_name
 }
+
+# The builder gave each of the packer's 256 five-register gated nets a root
+# and leaf buffers of its largest size, 768 in all in run 013, added after
+# placement into the spine's densest part. A gate drives a few registers
+# itself within the clock-pin slew limit, so those nets get no tree.
+set gated_direct 0
 foreach inst [$block getInsts] {
   if {[string match *lgcp* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
+    if {$gated eq "NULL"} {
+      continue
+    }
+    if {[llength [$gated getITerms]] - 1 <= $::env(PRX_GATE_SINKS)} {
+      incr gated_direct
+    } else {
       lappend tree_nets [$gated getName]
     }
   }
 }
+puts "Gated nets driven by their gate alone: $gated_direct"
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [join $tree_nets " "]]

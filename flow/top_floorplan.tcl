@@ -42,3 +42,24 @@ set ring1_x [expr {$east + $part_width - $ring_width}]
 set partitions [lmap name {u_part0 u_part1 u_part2 u_part3} {::find_macro $block $name}]
 set channels [::add_channel_blockages $block $partitions 0 [ord::microns_to_dbu 100]]
 puts "Top keep-outs: 2 ring halos, $channels channel blockages"
+
+# The margins beside the partitions take soft blockages too. In run 013 the
+# global placer pulled the AHB slave's port registers into the north margin,
+# 1,050 um from the spine, where their gated clock's buffer stayed behind in
+# the spine (542 ps clock-pin slew) and hold buffers later found no legal site.
+# Port registers now sit where each port group's channel meets the spine, and
+# repair buffers may still use the margins.
+set die_east [$die xMax]
+set die_north [$die yMax]
+set margins 0
+foreach {x0 y0 x1 y1} [list \
+  [$die xMin] [expr {$north + $part_height}] $die_east $die_north \
+  [$die xMin] [$die yMin] $die_east $south \
+  [$die xMin] $south $west [expr {$south + $part_height}] \
+  [$die xMin] $north $west [expr {$north + $part_height}] \
+  [expr {$east + $part_width}] $south $die_east [expr {$south + $part_height}] \
+  [expr {$east + $part_width}] $north $die_east [expr {$north + $part_height}]] {
+  [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+  incr margins
+}
+puts "Top keep-outs: $margins margin blockages"
