@@ -315,3 +315,13 @@ RTL freeze
 ----------
 
 The RTL of both levels is frozen at commit ``5f5ca33``, the last change to rtl/, which the first routed runs of both levels were built from. A later change to rtl/ needs a reason from a timing or sign-off report, a design review finding or a failing test, and the commit message names it.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The partition's BIST engine keeps its hold until the sweep after a run is busy (rtl/part/part_bist.sv).
+     - A failing test: the partition bench's ``test=part_bist`` saw ``cw_ready`` high for one cycle at the end of every March C- run, where the interface specification keeps it low during BIST and the sweep after it. In that cycle a register access could also have been granted just before the sweep cleared the state store.

@@ -16,6 +16,14 @@ model = ["tb/prx_sram_model.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/prx_sram_model.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
+# The partition alone at its own ports, from its reset, handshakes and BIST
+[[extra_bench]]
+top = "prx_part_tb"
+files = ["tb/prx_sram_model.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv",
+         "tb/prx_part_tb.sv"]
+plusargs = ["+test=part_resets", "+test=part_traffic", "+test=part_bist"]
+timescale = "1ns/1ps"
+
 # MODES
 [[mode]]
 name = "func"

@@ -147,13 +147,15 @@ module part_bist (
           end
         end
 
+        // Hold falls only once the sweep is busy, so that no codeword or host
+        // access is taken in the cycle between the two.
         SETTLE: begin
           phase <= SWEEP;
           sweep_start <= 1'b1;
-          hold <= 1'b0;
         end
 
         SWEEP: begin
+          hold <= 1'b0;
           if (!sweep_busy && !sweep_start) begin
             phase <= IDLE;
             bist_done <= 1'b1;

@@ -1,0 +1,675 @@
+`timescale 1ns / 1ps
+
+module prx_part_tb;
+
+  // PORTS
+  logic        core_clk;
+  logic        core_rst_n;
+
+  logic        cw_valid;
+  logic        cw_ready;
+  logic [7:0]  cw_code;
+  logic [5:0]  cw_slot;
+  logic [3:0]  cw_seq;
+  logic [4:0]  cw_mframe;
+
+  logic        dec_valid;
+  logic        dec_ready;
+  logic [7:0]  dec_octet;
+  logic [5:0]  dec_slot;
+  logic [3:0]  dec_seq;
+  logic        dec_fresh;
+
+  logic        reg_req;
+  logic        reg_write;
+  logic [9:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic        bist_start;
+  logic        bist_done;
+  logic [3:0]  bist_fail;
+
+  logic        test_mode;
+  logic        scan_en;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+
+  // DESIGN
+  prx_part dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cw_valid   (cw_valid),
+    .cw_ready   (cw_ready),
+    .cw_code    (cw_code),
+    .cw_slot    (cw_slot),
+    .cw_seq     (cw_seq),
+    .cw_mframe  (cw_mframe),
+    .dec_valid  (dec_valid),
+    .dec_ready  (dec_ready),
+    .dec_octet  (dec_octet),
+    .dec_slot   (dec_slot),
+    .dec_seq    (dec_seq),
+    .dec_fresh  (dec_fresh),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // RUN CONTROL
+  string test_name;
+  int    error_count;
+  bit    reset_seen;   // outputs are judged only from the first reset on
+  event  never;
+
+  // An error of the kind that leaves the rest of the run meaningful is
+  // reported at once and judged at the end, so the later checks still run.
+  int late_errors;
+
+  function automatic void fail_later(string message);
+    if (late_errors == 0) $display("%t ERROR %s", $realtime, message);
+    late_errors++;
+  endfunction
+
+  task automatic fail(string message);
+    if (error_count == 0) begin
+      $display("%t ERROR %s", $realtime, message);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    error_count++;
+    @(never);
+  endtask
+
+  // CLOCK
+  // Inputs change and outputs are judged at the falling edge, half a period
+  // away from the edge at which the partition samples and updates its ports.
+  real    period_ns;
+  longint edge_count;
+
+  initial begin
+    period_ns = 8.47;
+    void'($value$plusargs("period_ns=%f", period_ns));
+  end
+
+  initial begin
+    core_clk = 1'b0;
+    #1.3;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial edge_count = 0;
+
+  always @(posedge core_clk) edge_count++;
+
+  // REGISTER ADDRESSES
+  localparam logic [9:0] REG_PASS_MAX = 10'h200;
+  localparam logic [9:0] REG_LAT_MAX  = 10'h201;
+  localparam logic [9:0] REG_BIST     = 10'h202;
+  localparam logic [9:0] REG_PASSES   = 10'h203;
+  localparam logic [9:0] REG_PLEN     = 10'h204;
+  localparam logic [9:0] REG_INFO     = 10'h205;
+
+  localparam logic [9:0] UNLISTED [10] = '{10'h206, 10'h207, 10'h20F, 10'h210, 10'h240, 10'h280, 10'h2AA,
+                                           10'h300, 10'h355, 10'h3FF};
+
+  localparam int WORD_CONTROL   = 0;
+  localparam int WORD_STEP      = 1;
+  localparam int WORD_HISTORY   = 2;
+  localparam int WORD_DECISIONS = 4;
+  localparam int WORD_COUNT     = 6;
+  localparam int WORD_SPARE     = 7;
+
+  function automatic logic [9:0] state_address(int slot, int word);
+    return 10'((slot << 3) | word);
+  endfunction
+
+  // TIMING FIGURES
+  localparam int SWEEP_CYCLES = 512;
+  localparam int MARCH_CYCLES = 10 * 512;   // March C- makes ten accesses to each word
+  localparam int ACK_LIMIT    = 64;
+
+  // cycle table at four lanes
+  localparam int PASS_LENGTH  = 39;
+  localparam int LATENCY      = 27;
+
+  // The port rises between two edges. The synchronizer's second stage follows it
+  // at the second rising edge, and the sweep needs one edge for each of its 512
+  // words after that, so cw_ready cannot be seen high before edge 514.
+  localparam int READY_EDGES  = 2 + SWEEP_CYCLES;
+
+  // A sweep that has not ended after four times its length has hung.
+  localparam int READY_TIMEOUT = 4 * SWEEP_CYCLES;
+
+  // RESET VALUES
+  // scan_out is left out because it shows the last flop of each chain, which
+  // the stitching after placement decides.
+  task automatic check_reset_values(string when);
+    string wrong;
+    wrong = "";
+    if (cw_ready !== 1'b0) wrong = {wrong, $sformatf(" cw_ready=%b", cw_ready)};
+    if (dec_valid !== 1'b0) wrong = {wrong, $sformatf(" dec_valid=%b", dec_valid)};
+    if (dec_octet !== 8'd0) wrong = {wrong, $sformatf(" dec_octet=0x%02h", dec_octet)};
+    if (dec_slot !== 6'd0) wrong = {wrong, $sformatf(" dec_slot=%0d", dec_slot)};
+    if (dec_seq !== 4'd0) wrong = {wrong, $sformatf(" dec_seq=%0d", dec_seq)};
+    if (dec_fresh !== 1'b0) wrong = {wrong, $sformatf(" dec_fresh=%b", dec_fresh)};
+    if (reg_ack !== 1'b0) wrong = {wrong, $sformatf(" reg_ack=%b", reg_ack)};
+    if (reg_rdata !== 32'd0) wrong = {wrong, $sformatf(" reg_rdata=0x%08h", reg_rdata)};
+    if (bist_done !== 1'b0) wrong = {wrong, $sformatf(" bist_done=%b", bist_done)};
+    if (bist_fail !== 4'd0) wrong = {wrong, $sformatf(" bist_fail=%b", bist_fail)};
+    if (wrong != "") fail($sformatf("outputs not at their reset values %s:%s", when, wrong));
+  endtask
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) check_reset_values("while core_rst_n is low");
+  end
+
+  // DECISIONS
+  // dec_ready follows a pattern chosen per phase of the run. Its value of each
+  // cycle is set here, after the check of that cycle's dec_valid.
+  typedef struct packed {
+    logic [5:0] slot;
+    logic [3:0] seq;
+    logic [7:0] octet;
+    logic       fresh;
+  } decision_t;
+
+  decision_t decisions [$];
+  int        ready_mode;      // 0 always high, 1 random with short gaps, 2 low for 96 of every 128 cycles
+  bit        ready_last;      // dec_ready of the cycle before
+  bit        ready_before;    // dec_ready two cycles before
+  bit        valid_last;      // dec_valid of the cycle before
+
+  initial begin
+    ready_mode = 0;
+    ready_last = 1'b0;
+    ready_before = 1'b0;
+    valid_last = 1'b0;
+  end
+
+  always @(negedge core_clk) begin
+    if (dec_valid && reset_seen) begin
+      if (!ready_before) fail("dec_valid two cycles after a cycle with dec_ready low");
+      if (valid_last) fail("dec_valid in two cycles in a row");
+      decisions.push_back('{slot: dec_slot, seq: dec_seq, octet: dec_octet, fresh: dec_fresh});
+    end
+    valid_last = dec_valid;
+    ready_before = ready_last;
+    case (ready_mode)
+      0: dec_ready = 1'b1;
+      1: dec_ready = ($urandom_range(3) != 0);
+      default: dec_ready = (edge_count % 128) >= 96;
+    endcase
+    ready_last = dec_ready;
+  end
+
+  // REGISTER PORT
+  bit reg_open;
+
+  initial reg_open = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (reg_ack && !reg_open && reset_seen) fail("reg_ack with no request open");
+  end
+
+  task automatic reg_access(bit write, logic [9:0] address, logic [31:0] data, output logic [31:0] rdata);
+    int waited;
+    @(negedge core_clk);
+    reg_open = 1'b1;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    @(negedge core_clk);
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_wdata = 32'd0;
+    waited = 1;
+    while (!reg_ack) begin
+      if (waited >= ACK_LIMIT) begin
+        fail($sformatf("no reg_ack %0d cycles after the request to 0x%03h", waited, address));
+      end
+      @(negedge core_clk);
+      waited++;
+    end
+    rdata = reg_rdata;
+    if (write && reg_rdata !== 32'd0) begin
+      fail($sformatf("reg_rdata 0x%08h with the acknowledge of a write to 0x%03h", reg_rdata, address));
+    end
+    @(negedge core_clk);
+    if (reg_ack) fail($sformatf("reg_ack high for two cycles after the request to 0x%03h", address));
+    reg_open = 1'b0;
+  endtask
+
+  task automatic reg_set(logic [9:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_expect(logic [9:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_access(1'b0, address, 32'd0, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", address, data,
+                     expected, mask));
+    end
+  endtask
+
+  // CODEWORDS
+  int codewords_sent;
+
+  initial codewords_sent = 0;
+
+  task automatic send_codeword(int slot, int seq, int mframe, logic [7:0] code);
+    @(negedge core_clk);
+    while (!cw_ready) @(negedge core_clk);
+    cw_valid = 1'b1;
+    cw_slot = 6'(slot);
+    cw_seq = 4'(seq);
+    cw_mframe = 5'(mframe);
+    cw_code = code;
+    codewords_sent++;
+    @(negedge core_clk);
+    cw_valid = 1'b0;
+  endtask
+
+  task automatic wait_decisions(int count, int limit_cycles);
+    int waited;
+    waited = 0;
+    while (decisions.size() < count) begin
+      if (waited > limit_cycles) begin
+        fail($sformatf("%0d decisions after %0d cycles, expected %0d", decisions.size(), waited, count));
+      end
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // RESET
+  // The reset falls a few ns after a falling edge, so it is asserted away from
+  // any clock edge, and rises a quarter period after one.
+  longint release_edge;
+
+  task automatic assert_reset(string when, bit on_decision = 1'b0);
+    int waited;
+    @(negedge core_clk);
+    waited = 0;
+    while (on_decision && !dec_valid) begin
+      if (waited > 400) fail("no decision to put the reset on");
+      @(negedge core_clk);
+      waited++;
+    end
+    if (on_decision && (dec_octet == 8'd0 || dec_slot == 6'd0 || dec_seq == 4'd0)) begin
+      fail($sformatf("decision fields slot %0d seq %0d octet 0x%02h at the reset, all must be nonzero", dec_slot,
+                     dec_seq, dec_octet));
+    end
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    reset_seen = 1'b1;
+    cw_valid = 1'b0;
+    reg_req = 1'b0;
+    bist_start = 1'b0;
+    #(period_ns * 0.1);
+    check_reset_values({"just after core_rst_n fell ", when});
+  endtask
+
+  task automatic release_reset(int cycles);
+    repeat (cycles) @(negedge core_clk);
+    #(period_ns * 0.25);
+    core_rst_n = 1'b1;
+    release_edge = edge_count;
+  endtask
+
+  // Edge n is the n-th rising edge after core_rst_n rose. cw_ready seen high
+  // at the falling edge that follows edge n rose at edge n.
+  task automatic wait_ready(longint start_edge, int bound, int timeout, string after);
+    @(negedge core_clk);
+    while (!cw_ready) begin
+      if (edge_count - start_edge > timeout) begin
+        fail($sformatf("cw_ready still low %0d edges after %s", edge_count - start_edge, after));
+      end
+      @(negedge core_clk);
+    end
+    if (edge_count - start_edge < bound) begin
+      fail($sformatf("cw_ready rose at edge %0d after %s, before edge %0d", edge_count - start_edge, after,
+                     bound));
+    end
+    $display("%t cw_ready rose at edge %0d after %s", $realtime, edge_count - start_edge, after);
+  endtask
+
+  // BIST
+  // bist_start goes out in one cycle, and the check of that cycle and the next
+  // two runs at their falling edges.
+  task automatic run_bist(bit done_before);
+    longint start_edge;
+    logic [3:0] fail_before;
+    int waited;
+
+    if (bist_done !== done_before) fail($sformatf("bist_done is %b before the start", bist_done));
+    @(negedge core_clk);
+    bist_start = 1'b1;
+    start_edge = edge_count;
+    @(negedge core_clk);
+    bist_start = 1'b0;
+    @(negedge core_clk);
+    if (bist_done) fail("bist_done still high two cycles after bist_start");
+
+    // run and sweep
+    // No cycle is given for the fall of cw_ready at a start, so it is judged
+    // from the cycle after the one by which bist_done must have fallen.
+    fail_before = bist_fail;
+    waited = 0;
+    @(negedge core_clk);
+    while (!bist_done) begin
+      if (cw_ready) fail_later($sformatf("cw_ready high %0d edges into a BIST run", edge_count - start_edge));
+      if (waited > 4 * (MARCH_CYCLES + SWEEP_CYCLES)) fail("bist_done still low after four times a run");
+      fail_before = bist_fail;
+      @(negedge core_clk);
+      waited++;
+    end
+    if (edge_count - start_edge < MARCH_CYCLES + SWEEP_CYCLES) begin
+      fail($sformatf("bist_done rose %0d edges after bist_start, before a March C- run and a sweep could end",
+                     edge_count - start_edge));
+    end
+    if (bist_fail !== fail_before) fail("bist_fail changed in the cycle in which bist_done rose");
+    if (bist_fail !== 4'd0) fail($sformatf("bist_fail %b on memories without faults", bist_fail));
+    $display("%t bist_done rose at edge %0d after bist_start", $realtime, edge_count - start_edge);
+    wait_ready(start_edge, MARCH_CYCLES + SWEEP_CYCLES, 4 * (MARCH_CYCLES + SWEEP_CYCLES), "bist_start");
+    reg_expect(REG_BIST, 32'h0000_0001);
+  endtask
+
+  // RESETS RUN
+  // Slots 5 to 7 are enabled without adaptation and with no shaping, so the
+  // equalizer passes each codeword through as a unit pulse and every decision
+  // repeats its codeword. Each slot meets a multiframe phase at most twice
+  // between clears, so no robbed-bit flag can be set to narrow the levels.
+  localparam logic [7:0] RESET_CODES [8] = '{8'h5A, 8'h9C, 8'h33, 8'hE2, 8'h18, 8'hC6, 8'h71, 8'hAD};
+
+  function automatic logic [7:0] plain_code(int index);
+    return RESET_CODES[index % 8];
+  endfunction
+
+  task automatic enable_plain(int slot);
+    reg_set(state_address(slot, WORD_STEP), 32'd0);
+    reg_set(state_address(slot, WORD_CONTROL), 32'h0000_0001);
+  endtask
+
+  task automatic plain_traffic(int first_seq, int count);
+    int base;
+    base = decisions.size();
+    for (int i = 0; i < count; i++) begin
+      send_codeword(5 + i % 3, (first_seq + i / 3) % 16, (first_seq + i / 3) % 24, plain_code(i));
+    end
+    wait_decisions(base + count, 400);
+    for (int i = 0; i < count; i++) begin
+      decision_t seen;
+      seen = decisions[base + i];
+      if (seen.slot != 6'(5 + i % 3) || seen.seq != 4'((first_seq + i / 3) % 16) || seen.octet != plain_code(i) ||
+          !seen.fresh) begin
+        fail($sformatf("decision %0d: slot %0d seq %0d octet 0x%02h fresh %b, expected slot %0d seq %0d octet 0x%02h fresh 1",
+                       i, seen.slot, seen.seq, seen.octet, seen.fresh, 5 + i % 3, (first_seq + i / 3) % 16,
+                       plain_code(i)));
+      end
+    end
+  endtask
+
+  task automatic resets_run();
+    // power-up reset
+    assert_reset("at power-up");
+    release_reset(20);
+    wait_ready(release_edge, READY_EDGES, READY_TIMEOUT, "the power-up reset");
+
+    // the sweep leaves every slot disabled and zeroed
+    reg_expect(state_address(63, WORD_SPARE), 32'd0);
+    reg_expect(state_address(5, WORD_CONTROL), 32'd0);
+    reg_set(state_address(9, WORD_SPARE), 32'h1234_5678);
+    reg_expect(state_address(9, WORD_SPARE), 32'h1234_5678);
+
+    // traffic that leaves nonzero decision fields
+    ready_mode = 1;
+    reg_set(REG_PLEN, 32'd0);
+    enable_plain(5);
+    enable_plain(6);
+    enable_plain(7);
+    plain_traffic(9, 9);
+
+    // core reset in a cycle with dec_valid high and a pass in flight
+    send_codeword(6, 14, 14, 8'h4B);
+    send_codeword(7, 14, 14, 8'h33);
+    assert_reset("in traffic", 1'b1);
+    release_reset(6);
+    wait_ready(release_edge, READY_EDGES, READY_TIMEOUT, "the reset in traffic");
+
+    // the codeword in the first cycle with cw_ready high is taken
+    @(negedge core_clk);
+    cw_valid = 1'b1;
+    cw_slot = 6'd12;
+    cw_seq = 4'd0;
+    cw_mframe = 5'd0;
+    cw_code = 8'h21;
+    @(negedge core_clk);
+    cw_valid = 1'b0;
+    repeat (60) @(negedge core_clk);
+    reg_expect(REG_PASSES, 32'd1);
+    reg_expect(state_address(12, WORD_HISTORY), 32'h0000_0001);
+    reg_expect(state_address(9, WORD_SPARE), 32'd0);
+    reg_expect(state_address(5, WORD_CONTROL), 32'd0);
+
+    // core reset in the middle of a BIST run
+    run_bist_partly();
+    release_reset(3);
+    wait_ready(release_edge, READY_EDGES, READY_TIMEOUT, "the reset during BIST");
+    reg_expect(REG_BIST, 32'd0);
+
+    // traffic again after the resets, with decisions held back so that
+    // they queue up and leave in a burst
+    enable_plain(5);
+    enable_plain(6);
+    enable_plain(7);
+    ready_mode = 2;
+    plain_traffic(3, 12);
+  endtask
+
+  task automatic run_bist_partly();
+    @(negedge core_clk);
+    bist_start = 1'b1;
+    @(negedge core_clk);
+    bist_start = 1'b0;
+    repeat (1500) @(negedge core_clk);
+    if (cw_ready) fail("cw_ready high during a BIST run");
+    assert_reset("during BIST");
+  endtask
+
+  // TRAFFIC RUN
+  // The expected octets are those of call 0 in the register-map vectors, which
+  // the model wrote for the same codewords. Call 0 is slot 0 of partition 0 and
+  // is enabled there with the step and control words below. Calls 4, 8 and 12
+  // of those frames go to slots 1 to 3, which stay disabled. The vectors' later
+  // codewords are the limit passes of other calls, which this bench leaves out.
+  localparam string VECTOR_DIR = "tests/cases/regmap";
+  localparam logic [31:0] CALL0_STEP    = 32'h00E8_1800;   // mu 0x1800, shaping -24
+  localparam logic [31:0] CALL0_CONTROL = 32'h0000_0005;   // enabled, mu-law, adapting
+  localparam int HIGHWAY_MAX = 4096;
+  localparam int EGRESS_MAX = 4096;
+
+  logic [31:0] highway [HIGHWAY_MAX];
+  logic [63:0] egress [EGRESS_MAX];
+
+  task automatic model_traffic();
+    logic [7:0] expected [$];
+    int         seq;
+    int         sent;
+    int         base;
+    int         slot0_seen;
+    logic [31:0] decided_history;
+
+    for (int i = 0; i < HIGHWAY_MAX; i++) highway[i] = 32'hF000_0000;
+    for (int i = 0; i < EGRESS_MAX; i++) egress[i] = 64'h8000_0000_0000_0000;
+    $readmemh({VECTOR_DIR, "/highway.hex"}, highway);
+    $readmemh({VECTOR_DIR, "/egress.hex"}, egress);
+    for (int i = 0; i < EGRESS_MAX && !egress[i][63]; i++) begin
+      if (egress[i][39:32] == 8'd0) begin
+        if (egress[i][62:56] != 7'd0 || !egress[i][40] || egress[i][31:8] != 24'd0) begin
+          fail($sformatf("egress vector %0d for call 0 is not a plain one-octet packet", i));
+        end
+        expected.push_back(egress[i][7:0]);
+      end
+    end
+    if (expected.size() == 0) fail({"no octets for call 0 in ", VECTOR_DIR});
+
+    reg_set(REG_PLEN, 32'd0);
+    reg_set(state_address(0, WORD_STEP), CALL0_STEP);
+    reg_set(state_address(0, WORD_CONTROL), CALL0_CONTROL);
+
+    // codewords of calls 0 to 15, numbered from the first slot 0
+    base = decisions.size();
+    seq = 15;
+    sent = 0;
+    for (int i = 0; i < HIGHWAY_MAX && highway[i][31:28] != 4'hF; i++) begin
+      if (highway[i][31:28] != 4'h0) continue;
+      if (highway[i][23:16] >= 8'd16) break;
+      if (highway[i][23:16] == 8'd0) seq = (seq + 1) % 16;
+      if (highway[i][17:16] != 2'd0) continue;
+      send_codeword(int'(highway[i][23:18]), seq, int'(highway[i][4:0]), highway[i][15:8]);
+      sent++;
+    end
+    wait_decisions(base + expected.size(), 40 * sent + 200);
+    repeat (100) @(negedge core_clk);
+    if (decisions.size() != base + expected.size()) begin
+      fail($sformatf("%0d decisions from %0d codewords, expected %0d", decisions.size() - base, sent,
+                     expected.size()));
+    end
+    for (int i = 0; i < expected.size(); i++) begin
+      decision_t seen;
+      seen = decisions[base + i];
+      if (seen.slot != 6'd0 || seen.seq != 4'(i) || seen.octet != expected[i] || !seen.fresh) begin
+        fail($sformatf("decision %0d: slot %0d seq %0d octet 0x%02h fresh %b, expected slot 0 seq %0d octet 0x%02h fresh 1",
+                       i, seen.slot, seen.seq, seen.octet, seen.fresh, i, expected[i]));
+      end
+    end
+    $display("%t %0d codewords, %0d decisions match the model", $realtime, sent, expected.size());
+
+    // monitors and state words
+    reg_expect(REG_PASSES, 32'(sent));
+    reg_expect(REG_PASS_MAX, 32'(PASS_LENGTH));
+    reg_expect(REG_LAT_MAX, 32'(LATENCY));
+    reg_expect(REG_PASS_MAX, 32'd0);
+    reg_expect(REG_LAT_MAX, 32'd0);
+    reg_expect(state_address(0, WORD_CONTROL), CALL0_CONTROL);
+    reg_expect(state_address(0, WORD_STEP), CALL0_STEP);
+    reg_expect(state_address(0, WORD_COUNT), 32'(expected.size()));
+    decided_history = '0;
+    for (int i = 0; i < 4; i++) decided_history[8 * i +: 8] = expected[expected.size() - 1 - i];
+    reg_expect(state_address(0, WORD_DECISIONS), decided_history);
+    reg_expect(state_address(0, WORD_HISTORY), 32'h40 | 32'(expected.size() % 64), 32'h0000_FFFF);
+    reg_expect(state_address(1, WORD_HISTORY), 32'(expected.size() % 64), 32'h0000_FFFF);
+  endtask
+
+  task automatic traffic_run();
+    assert_reset("at power-up");
+    release_reset(20);
+    wait_ready(release_edge, READY_EDGES, READY_TIMEOUT, "the power-up reset");
+
+    // own registers
+    reg_expect(REG_INFO, 32'd4, 32'h0000_000F);
+    reg_expect(REG_PLEN, 32'd0, 32'h0000_0007);
+    reg_set(REG_PLEN, 32'hFFFF_FFFF);
+    reg_expect(REG_PLEN, 32'd7, 32'h0000_0007);
+    reg_set(REG_PLEN, 32'd3);
+    reg_expect(REG_PLEN, 32'd3, 32'h0000_0007);
+    reg_expect(REG_PASSES, 32'd0);
+    reg_expect(REG_PASS_MAX, 32'd0);
+    reg_expect(REG_LAT_MAX, 32'd0);
+    foreach (UNLISTED[i]) begin
+      reg_set(UNLISTED[i], 32'hFFFF_FFFF);
+      reg_expect(UNLISTED[i], 32'd0);
+    end
+
+    // decisions against the model, with dec_ready dropping at random
+    ready_mode = 1;
+    model_traffic();
+  endtask
+
+  // BIST RUN
+  task automatic bist_run();
+    assert_reset("at power-up");
+    release_reset(20);
+    wait_ready(release_edge, READY_EDGES, READY_TIMEOUT, "the power-up reset");
+    reg_expect(REG_BIST, 32'd0);
+
+    // a run after traffic, then one from done high
+    ready_mode = 1;
+    reg_set(REG_PLEN, 32'd0);
+    enable_plain(5);
+    enable_plain(6);
+    enable_plain(7);
+    plain_traffic(1, 6);
+    run_bist(1'b0);
+    reg_expect(state_address(5, WORD_CONTROL), 32'd0);
+    enable_plain(5);
+    enable_plain(6);
+    enable_plain(7);
+    plain_traffic(4, 3);
+    run_bist(1'b1);
+    reg_expect(REG_PASSES, 32'd9);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #300_000;
+    fail("watchdog: run still going after 300 us");
+  end
+
+  // MAIN SEQUENCE
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    error_count = 0;
+    late_errors = 0;
+    reset_seen = 1'b0;
+    core_rst_n = 1'b1;
+    cw_valid = 1'b0;
+    cw_code = 8'd0;
+    cw_slot = 6'd0;
+    cw_seq = 4'd0;
+    cw_mframe = 5'd0;
+    dec_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 10'd0;
+    reg_wdata = 32'd0;
+    bist_start = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'd0;
+
+    if (!$value$plusargs("test=%s", test_name)) fail("no +test= given");
+
+    // the clock runs before the reset falls
+    #50;
+    case (test_name)
+      "part_resets": resets_run();
+      "part_traffic": traffic_run();
+      "part_bist": bist_run();
+      default: fail({"unknown run ", test_name});
+    endcase
+
+    repeat (20) @(negedge core_clk);
+    $display("%t run %s: %0d codewords sent, %0d decisions taken", $realtime, test_name, codewords_sent,
+             decisions.size());
+    if (late_errors > 0) fail($sformatf("%0d errors in all, the first one above", late_errors));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
