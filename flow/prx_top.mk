@@ -37,6 +37,7 @@ export POST_PDN_TCL = $(PRX_ROOT)/flow/top_power_sources.tcl
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PRX_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PRX_ROOT)/flow/top_pins.tcl
+export PRE_RESIZE_TCL = $(PRX_ROOT)/flow/top_port_buffers.tcl
 
 # One chain for each of the top's clocks. The TAP's flops stay plain and off
 # every chain.
