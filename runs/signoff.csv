@@ -4,18 +4,18 @@ prx_part,bench_pass_cycles,39
 prx_part,bench_traffic_end_ns,155859
 prx_part,bench_traffic_start_ns,10691
 prx_part,bench_workload_cycles,19072
-prx_part,cell_area_um2,434652
+prx_part,cell_area_um2,435652
 prx_part,core_area_um2,1.6287e+06
 prx_part,die_area_um2,1.66877e+06
 prx_part,excepted_endpoints,0
 prx_part,exceptions,2
-prx_part,hold_slack_ns,0.013316
+prx_part,hold_slack_ns,0.017402
 prx_part,period_ns,8.47
-prx_part,power_mw,10.2225
-prx_part,setup_slack_ns,0.079142
+prx_part,power_mw,10.4977
+prx_part,setup_slack_ns,0.068798
 prx_part,synth_cells,21949
 prx_part,timed_endpoints,19005
-prx_part,wire_length_um,1.67838e+06
+prx_part,wire_length_um,1.67792e+06
 prx_top,bench_decision_latency,27
 prx_top,bench_pass_cycles,39
 prx_top,bench_traffic_end_ns,155859
