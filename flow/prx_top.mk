@@ -78,3 +78,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PRX_ROOT)/flow/top_antennas.tcl
 # fewer cells than the partition, so it keeps less in reserve.
 export PRX_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0
 
+# ROUTED ECO
+# The top's last ECO also strengthens SRAM input drivers and splits clock
+# buffers over the fanout limit (flow.mk, top-eco).
+export PRX_ECO_EXTRA = $(PRX_ROOT)/flow/top_eco_extra.tcl

@@ -51,6 +51,9 @@ set ::env(PRX_PAD_PREFIX) clkeco
 source $::env(PRX_ROOT)/flow/clock_common.tcl
 ::balance_round
 repair_design
+if {$round eq "eco" && [info exists ::env(PRX_ECO_EXTRA)]} {
+  source $::env(PRX_ECO_EXTRA)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin 0
 

@@ -1,0 +1,96 @@
+# DRIVERS AFTER THE REPAIR
+# The routed top keeps a few misses that the resizer leaves: SRAM address
+# pins and long port wires behind drive-1 buffers that it inserted itself,
+# and clock pads in front of more registers than the kit's fanout limit of
+# 8. This step runs inside the top's ECO round, after the resizer.
+proc ::stronger_master {master} {
+  return [dict get {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8} $master]
+}
+
+# SLEW AND CAPACITANCE
+# Every pin that the slow corner still finds over its slew or capacitance
+# limit has its net's driver made one size stronger if it is a buffer, and
+# otherwise gets a buffer of drive 8 at the driver's pin. The resizer's own
+# buffers on these nets came out at drive 1, sized without parasitics for
+# the new wires.
+sta::with_output_to_variable checks {
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+}
+set drivers [dict create]
+foreach line [split $checks "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+}
+set strengthened 0
+set inserted 0
+foreach name [dict keys $drivers] {
+  set driver [get_pins $name]
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    replace_cell $cell [::stronger_master $master]
+    incr strengthened
+  } elseif {$master ne "sg13g2_buf_8" && $master ne "sg13g2_buf_16"} {
+    set net [get_nets -of_objects $driver]
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set label [regsub -all {[^A-Za-z0-9_]} [get_full_name $net] _]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+      -location $location -buffer_name eco_$label -net_name eco_net_$label
+    incr inserted
+  }
+}
+
+# CLOCK FANOUT
+# A clock buffer with more than eight loads gets a twin beside it, driven
+# from the same net, which takes the eastern half of the loads and stands at
+# their centre. Both see the same input and about half the load.
+set block [ord::get_db_block]
+set split 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [lmap term [$net getITerms] {if {$term eq $output} continue; set term}]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set twin [odb::dbInst_create $block $master [$inst getName]_twin]
+  set x 0
+  set y 0
+  foreach term $moved {
+    lassign [[$term getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  foreach term $moved {
+    $term disconnect
+    $term connect $twin_net
+  }
+  incr split
+}
+puts "eco drivers: $strengthened strengthened, $inserted buffers inserted, $split clock buffers split"
