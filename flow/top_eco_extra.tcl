@@ -1,8 +1,8 @@
 # DRIVERS AFTER THE REPAIR
 # The routed top keeps a few misses that the resizer leaves: SRAM address
 # pins and long port wires behind drive-1 buffers that it inserted itself,
-# and clock pads in front of more registers than the kit's fanout limit of
-# 8. This step runs inside the top's ECO round, after the resizer.
+# weak clock pads, and clock pads in front of more registers than the kit's
+# fanout limit of 8. This step runs inside the top's ECO round, after the resizer.
 proc ::stronger_master {master} {
   return [dict get {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8} $master]
 }
@@ -46,6 +46,31 @@ foreach name [dict keys $drivers] {
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins -of_objects $net -filter "direction == input"] \
       -location $location -buffer_name eco_$label -net_name eco_net_$label
     incr inserted
+  }
+}
+
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 0.15 ns at the typical corner. The
+# leaf pads of the routed repair are drive-2 buffers, and where a leaf's
+# registers lie apart one of them took 206 fF and 0.44 ns. A buffer in
+# front of a clock pin over 0.15 ns at the slow corner is made one size
+# stronger.
+set clock_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.15} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver ne ""} {
+    dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+foreach name [dict keys $clock_drivers] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    replace_cell $cell [::stronger_master $master]
+    incr strengthened
   }
 }
 
