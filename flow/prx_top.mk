@@ -78,7 +78,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PRX_ROOT)/flow/top_antennas.tcl
 # fewer cells than the partition, so it keeps less in reserve.
 export PRX_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0
 
-# ROUTED ECO
-# The top's last ECO also strengthens SRAM input drivers and splits clock
-# buffers over the fanout limit (flow.mk, top-eco).
+# ROUTED REPAIR AND ECO
+# The repair rounds insert repeaters on nets that have no parasitics yet, and
+# at drive 1 those on the codeword bus to the east partitions came out at
+# 3.1 ns of slew over 1,300 um once routed. The top's rounds leave drive 1
+# out. Its ECO rounds also strengthen the drivers of pins still over their
+# limits and split clock buffers over the fanout limit (flow.mk, top-eco).
+export PRX_REPAIR_DONT_USE = sg13g2_buf_1
 export PRX_ECO_EXTRA = $(PRX_ROOT)/flow/top_eco_extra.tcl

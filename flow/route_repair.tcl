@@ -29,6 +29,9 @@ if {$round eq "eco"} {
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(PRX_REPAIR_DONT_USE)]} {
+  set_dont_use $::env(PRX_REPAIR_DONT_USE)
+}
 source $::env(FASTROUTE_TCL)
 
 # STATE BEFORE THE EDITS
@@ -106,7 +109,10 @@ puts "routed $round: [dict size $changed] nets changed, $rerouted lose their wir
 global_connect
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_${round}_drc.rpt -verbose 1
-if {[repair_antennas]} {
+
+# Up to three antenna rounds, since a single one left a net at 213 against
+# 200 in the top's second ECO round.
+for {set antenna_round 0} {$antenna_round < 3 && [repair_antennas]} {incr antenna_round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_${round}_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)

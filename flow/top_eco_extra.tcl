@@ -65,6 +65,37 @@ foreach pin [all_registers -clock_pins] {
     dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
   }
 }
+
+# Pads that this round's balance step has just inserted have no parasitics
+# yet, so their wires are judged by the spread of their registers. A clock
+# buffer whose loads span more than 100 um takes drive 4, and more than
+# 300 um drive 8. In the third round 20 registers behind new drive-2 pads
+# came out at up to 309 ps.
+set block [ord::get_db_block]
+set spread_sized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+  set wanted $master
+  if {$span > 300} {
+    set wanted sg13g2_buf_8
+  } elseif {$span > 100 && $master ne "sg13g2_buf_4"} {
+    set wanted sg13g2_buf_4
+  }
+  if {$wanted ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $wanted]
+    incr spread_sized
+  }
+}
+
 foreach name [dict keys $clock_drivers] {
   set cell [get_cells $name]
   set master [get_property $cell ref_name]
@@ -118,4 +149,4 @@ foreach inst [$block getInsts] {
   }
   incr split
 }
-puts "eco drivers: $strengthened strengthened, $inserted buffers inserted, $split clock buffers split"
+puts "eco drivers: $strengthened strengthened, $spread_sized clock buffers sized by spread, $inserted buffers inserted, $split clock buffers split"
