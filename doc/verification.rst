@@ -228,7 +228,7 @@ Own checks
 Final netlists
 --------------
 
-In run 013 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed all 19 chains of the final top with the partitions' chains.
+In run 014 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed the partition's four chains and all 19 chains of the final top with the partitions' chains. The partition bench does not take part in gate-level simulation, which runs the design's own bench only.
 
 Known gaps
 ----------

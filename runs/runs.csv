@@ -18,3 +18,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 011-top-bist-clock,prx_top grt (BIST clocks on A_CLK nets),-0.514,-0.514,0.057,0,-,421593
 012-top-packer-register,prx_top grt (packer register),-0.759,-0.898,-0.146,0,-,424033
 013-top-first-route,prx_top signed off after a route stopped at iteration 2,-4.319,-97.150,-0.455,0,1878,424033
+014-top-clean-route,prx_part signed off (PASS) after the BIST hold change,0.069,0.000,0.017,0,0,435652
+014-top-clean-route,prx_top signed off after its repair round and four ECO rounds (OPEN on one clock pin),0.057,0.000,0.073,0,0,399721
