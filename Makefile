@@ -52,7 +52,7 @@ ci: mutants ci-place early ci-checks model-test
 # LAYOUT AND SIGN-OFF
 # The partition's two repair rounds and its ECO follow the route in the
 # order of runs 007 and 009. The top is built on the partition's views, and
-# its repair round and four ECO rounds follow in the order of run 014.
+# its repair round and five ECO rounds follow in the order of run 014.
 layout:
 	$(MAKE) part-final
 	$(MAKE) part-repair
@@ -61,6 +61,7 @@ layout:
 	$(MAKE) top-route
 	$(MAKE) top-final
 	$(MAKE) top-repair
+	$(MAKE) top-eco
 	$(MAKE) top-eco
 	$(MAKE) top-eco
 	$(MAKE) top-eco

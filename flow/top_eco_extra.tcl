@@ -105,10 +105,13 @@ foreach name [dict keys $clock_drivers] {
   }
 }
 
-# CLOCK FANOUT
-# A clock buffer with more than eight loads gets a twin beside it, driven
-# from the same net, which takes the eastern half of the loads and stands at
-# their centre. Both see the same input and about half the load.
+# CLOCK FANOUT AND SPREAD
+# A clock buffer with more than eight loads, or a leaf buffer whose registers
+# lie over 400 um apart in x, gets a twin driven from the same net. The loads are cut in x order,
+# at the middle for fanout and at the widest gap for spread, and the twin
+# takes the part farther from the buffer and stands at its centre. After
+# round 4 the last slow clock pin sat 500 um west of its drive-8 pad, whose
+# five egress port registers spanned 830 um.
 set block [ord::get_db_block]
 set split 0
 foreach inst [$block getInsts] {
@@ -122,13 +125,33 @@ foreach inst [$block getInsts] {
     continue
   }
   set loads [lmap term [$net getITerms] {if {$term eq $output} continue; set term}]
-  if {[llength $loads] <= 8} {
+  set count [llength $loads]
+  if {$count < 2} {
     continue
   }
   set loads [lsort -command {apply {{a b} {
     expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
   }}} $loads]
-  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set xs [lmap term $loads {lindex [[$term getInst] getLocation] 0}]
+  if {$count > 8} {
+    set cut [expr {$count / 2}]
+  } elseif {[ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0]}]] > 400
+            && [llength [lsearch -all -not -glob [lmap term $loads {[[$term getInst] getMaster] getName}] *dfrbp*]] == 0} {
+    set cut 1
+    for {set i 2} {$i < $count} {incr i} {
+      if {[lindex $xs $i] - [lindex $xs [expr {$i - 1}]] > [lindex $xs $cut] - [lindex $xs [expr {$cut - 1}]]} {
+        set cut $i
+      }
+    }
+  } else {
+    continue
+  }
+  set west [lrange $loads 0 [expr {$cut - 1}]]
+  set east [lrange $loads $cut end]
+  set own_x [lindex [$inst getLocation] 0]
+  set west_x [expr {([lindex $xs 0] + [lindex $xs [expr {$cut - 1}]]) / 2}]
+  set east_x [expr {([lindex $xs $cut] + [lindex $xs end]) / 2}]
+  set moved [expr {abs($west_x - $own_x) > abs($east_x - $own_x) ? $west : $east}]
   set twin [odb::dbInst_create $block $master [$inst getName]_twin]
   set x 0
   set y 0
