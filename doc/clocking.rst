@@ -105,7 +105,7 @@ Run 008's figures come from flow/report_clock.tcl and count the rings' ``A_CLK``
 Routed top
 ----------
 
-In run 014 the top went through a routed repair round and four ECO rounds (runs/014-top-clean-route.rst). Each round pads the early leaves again with sign-off's or the flow's extraction, and the top's ECO then sizes every clock buffer by the spread of its registers and makes the buffers in front of slow clock pins stronger (flow/top_eco_extra.tcl). ``make clock-tree`` on sign-off's outputs of both levels finds these figures at the slow corner.
+In run 014 the top went through a routed repair round and five ECO rounds (runs/014-top-clean-route.rst). Each round pads the early leaves again with sign-off's or the flow's extraction, and the top's ECO then sizes every clock buffer by the spread of its registers and makes the buffers in front of slow clock pins stronger (flow/top_eco_extra.tcl). ``make clock-tree`` on sign-off's outputs of both levels finds these figures at the slow corner.
 
 .. list-table:: Flat clock at the slow corner, run 014
    :header-rows: 1
@@ -117,19 +117,19 @@ In run 014 the top went through a routed repair round and four ECO rounds (runs/
      - 4.681 ns, at a register of ``u_part3``
      - 5.1 ns
    * - flat skew
-     - 1.004 ns, from ring SRAM 0's ``A_BIST_CLK`` at 3.413 ns to ``u_part3`` at 4.417 ns
+     - 1.007 ns, from ring SRAM 0's ``A_BIST_CLK`` at 3.409 ns to ``u_part3`` at 4.416 ns
      - 0.7 ns
    * - spread inside each partition
      - 0.251 ns
      - 0.35 ns
    * - centres of the five groups
-     - 0.488 ns apart, the top's registers at 3.804 ns and ``u_part3`` at 4.292 ns
+     - 0.508 ns apart, the top's registers at 3.783 ns and ``u_part3`` at 4.291 ns
      - 0.25 ns
    * - ring SRAMs against their readers
-     - +0.420 and +0.114 ns
+     - +0.423 and +0.114 ns
      - 0.1 ns
    * - coefficient bank 0 and delay-line store against their readers, in each partition
      - +0.160 and +0.212 ns
      - 0.1 ns
 
-Insertion now meets its limit, but the skew, the balance of the groups and the SRAM leads miss their shares. The top's registers arrive 0.24 to 0.49 ns before the partitions' registers, and the east partitions 0.18 to 0.24 ns after the west ones. The ECO rounds made 458 drivers stronger, 292 for their slew or load and 166 clock buffers for the spread of their registers, which moves those registers earlier; we did not measure the tree between the rounds, so how much of the gap each round made is not known. Sign-off's own timing, which reads the partitions through their views, passes setup and hold in every mode and corner. The remaining miss in sign-off's clock checks is one register's clock-pin slew (signoff/pending).
+Insertion now meets its limit, but the skew, the balance of the groups and the SRAM leads miss their shares. The top's registers arrive 0.27 to 0.51 ns before the partitions' registers, and the east partitions 0.18 to 0.24 ns after the west ones. The ECO rounds made 468 drivers stronger, 297 for their slew or load and 171 clock buffers for the spread of their registers, and split 11 spread leaves, which moves those registers earlier; we did not measure the tree between the rounds, so how much of the gap each round made is not known. Sign-off's own timing, which reads the partitions through their views, passes setup and hold in every mode and corner. Sign-off's own clock checks, clock-pin slew and the port registers' spread, pass.

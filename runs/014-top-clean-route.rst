@@ -101,10 +101,15 @@ Each ECO round (``make top-eco``) takes sign-off's own extraction of the databas
      - +0.073 ns
      - 212 ps, 1 pin
      - none
+   * - after round 5
+     - +0.057 ns
+     - +0.079 ns
+     - met
+     - none
 
-Round 1 first ran without the clock-pin step and was stopped before it wrote its database; it was run again from the same database. From round 2 on, the repair rounds of the top leave out drive-1 buffers, and round 3 and 4 added up to three antenna rounds and the sizing of each clock buffer by the spread of its registers. ``make layout`` now runs the repair round and four ECO rounds with the scripts as they stand at the end, so a build from a clean checkout runs round 1 with the later steps too and need not give the same database.
+Round 1 first ran without the clock-pin step and was stopped before it wrote its database; it was run again from the same database. From round 2 on, the repair rounds of the top leave out drive-1 buffers, round 3 and 4 added up to three antenna rounds and the sizing of each clock buffer by the spread of its registers, and round 5 the split of spread leaves. ``make layout`` now runs the repair round and five ECO rounds with the scripts as they stand at the end, so a build from a clean checkout runs round 1 with the later steps too and need not give the same database.
 
-The last pin over its clock slew is ``u_egress_packer/egr_call[7]``, at the far end of a leaf whose five egress port registers span 830 um of the band below the ring SRAMs, behind a drive-8 pad. It stands in signoff/pending.
+After round 4 the last pin over its clock slew was ``u_egress_packer/egr_call[7]``, 500 um west of a drive-8 pad whose five egress port registers spanned 830 um of the band below the ring SRAMs. A whole sign-off run on that database (``SIGNOFF OPEN``, 29 groups passing, the pin in signoff/pending) was recorded first. Round 5 then split every leaf buffer whose registers lie over 400 um apart in x at the widest gap, 11 of them, with the twin beside the farther group, and the sign-off run below follows it.
 
 .. image:: prx_top_congestion014.png
 
@@ -113,23 +118,23 @@ The picture is the flow's routing congestion map of the final top, shrunk.
 Sign-off
 --------
 
-``signoff run signoff/prx_top.toml --record`` on the database after round 4 gives ``SIGNOFF OPEN prx_top``: 29 groups pass and ``clocks`` is open on its one pending row.
+The whole sign-off run on the database after round 4 (``signoff run signoff/prx_top.toml --record``) gave ``SIGNOFF OPEN prx_top``: 29 groups passed and ``clocks`` was open on the one pending pin. The run on the database after round 5 gives ``SIGNOFF PASS prx_top`` with nothing pending, and its figures are those in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - result
+     - result after round 5
    * - drc, lvs, antenna, routing
      - pass: 862 deck rules with no marker, LVS clean, no antenna net, 0 router markers
    * - slack
-     - pass: setup +0.057 ns at the slow corner in func and mbist (``pick_call`` to ``check_start`` in the packer), +2.775 ns in shift; hold +0.073 ns at the fast corner
+     - pass: setup +0.057 ns at the slow corner in func and mbist (``pick_call`` to ``check_start`` in the packer), +2.775 ns in shift; hold +0.079 ns at the fast corner
+   * - clocks
+     - pass: clock-pin slew at most 109 ps at the typical corner, and the port registers' spread within its limit for every clock
    * - electrical, corners, parasitics, constrained, exceptions, sdc
      - pass
-   * - clocks
-     - open: 212 ps of clock-pin slew at the typical corner on 1 of 3,275 pins, ``u_egress_packer/egr_call[7]``; the port registers' spread passes for every clock
    * - power, ir
-     - pass: 53.75 mW at the workload, 0.208% of drop on VDD and 0.212% on VSS
+     - pass: 53.79 mW at the workload, 0.208% of drop on VDD and 0.212% on VSS
    * - gatesim, equiv, rtl, bench, coverage, mutants, crossings, structure
      - pass: every run on both final netlists, BIST of all 18 SRAMs through the TAP among them; 96.5% of lines, 95.1% of branches, 27 of 30 and 14 of 20
    * - levels
@@ -137,26 +142,27 @@ Sign-off
    * - placement, macros, grid, size, goals
      - pass
 
-Against run 013 the placed cell area of the top fell from 424,033 to 399,721 um2 and the wire length from 2.13 to 1.80 m.
+Against run 013 the placed cell area of the top fell from 424,033 to 400,202 um2 and the wire length from 2.13 to 1.79 m.
 
 .. code-block:: text
 
    5_2_route.log   Number of violations = 9763, 2104, 2007, 33, 0 (iterations 0 to 4)
    SIGNOFF PASS prx_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
-   SIGNOFF OPEN prx_top (not signed off): 29 passed; open: clocks; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN prx_top (not signed off): 29 passed; open: clocks; not applicable: frozen, rebuilt, faults, record   (after round 4)
+   SIGNOFF PASS prx_top: 30 passed; not applicable: frozen, rebuilt, faults, record                                    (after round 5)
 
 Our own checks
 --------------
 
-On sign-off's outputs of both levels:
+On sign-off's outputs of both levels after round 5:
 
 - ``make checks``: the four-state check passes on RTL and on both final netlists; the scan shift passes the partition's 4 chains and the top's 19.
-- ``make ir-sum``: at most 0.264% (VSS, the top's own cells) at 1.25 times the workload's power, 0.165% at a partition's pins, against 2%.
+- ``make ir-sum``: at most 0.265% (VSS, the top's own cells) at 1.25 times the workload's power, 0.165% at a partition's pins, against 2%.
 - ``make outline``: passes.
-- ``make flat-timing``: 13 of 18 pass. Setup misses by 0.280 ns at the slow corner in func and mbist, from ``egr_ready`` through a ``sg13g2_nor2_1`` of 1.5 ns into the enable of the packer's output clock gate, whose clock comes 1.9 ns before the mean of the port registers against which the port's budget counts. Hold misses by 0.006 ns at the fast corner in every mode, at a data pin of coefficient bank 1 in ``u_part3``. Sign-off's timing, which reads the partitions through their views, meets both.
-- ``make clock-tree``: 14 of 26 pass. Insertion is 4.681 ns against 5.1 ns and each partition spreads 0.251 ns, but the flat skew is 1.004 ns, the groups' centres lie 0.488 ns apart, and the SRAM clocks lead their readers by up to 0.420 ns at ring SRAM 0, 0.114 ns at ring SRAM 1, and 0.160 and 0.212 ns at coefficient bank 0 and the delay-line store of each partition, against the 0.1 ns share (doc/clocking.rst).
+- ``make flat-timing``: 13 of 18 pass. Setup misses by 0.254 ns at the slow corner in func and mbist on a path inside ``u_part0``'s setup multiplier, where the capture register's clock arrives 0.56 ns before the launch register's with the flat analysis's on-chip variation, and only 0.28 ns of it comes back as common-path credit. Hold misses by 0.006 ns at the fast corner in every mode, at a data pin of coefficient bank 1. Sign-off's timing of each level meets both. The path from ``egr_ready`` through a ``sg13g2_nor2_1`` of 1.5 ns into the enable of the packer's output clock gate also misses, by 0.236 ns (0.280 ns after round 4); the gate's clock arrives 1.9 ns before the mean of the port registers against which the port's budget counts. Ten paths miss in all.
+- ``make clock-tree``: 14 of 26 pass. Insertion is 4.681 ns against 5.1 ns and each partition spreads 0.251 ns, but the flat skew is 1.007 ns, the groups' centres lie 0.508 ns apart, and the SRAM clocks lead their readers by up to 0.423 ns at ring SRAM 0, 0.114 ns at ring SRAM 1, and 0.160 and 0.212 ns at coefficient bank 0 and the delay-line store of each partition, against the 0.1 ns share (doc/clocking.rst).
 
 Next
 ----
 
-Split the leaf of the egress port registers by place, and balance the top's registers and the ring SRAMs against the partitions after the ECO rounds, so that the flat skew and the SRAM leads come within their shares; strengthen the ``egr_ready`` path into the output clock gate.
+Balance the top's registers and the ring SRAMs against the partitions after the ECO rounds, and the partitions' SRAM clocks against their readers, so that the flat skew, the groups' balance and the SRAM leads come within their shares, and find why the flat analysis credits only part of the common clock path inside a partition.

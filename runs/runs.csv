@@ -20,3 +20,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 013-top-first-route,prx_top signed off after a route stopped at iteration 2,-4.319,-97.150,-0.455,0,1878,424033
 014-top-clean-route,prx_part signed off (PASS) after the BIST hold change,0.069,0.000,0.017,0,0,435652
 014-top-clean-route,prx_top signed off after its repair round and four ECO rounds (OPEN on one clock pin),0.057,0.000,0.073,0,0,399721
+014-top-clean-route,prx_top signed off after a fifth ECO round (PASS),0.057,0.000,0.079,0,0,400202

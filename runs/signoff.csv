@@ -21,16 +21,16 @@ prx_top,bench_pass_cycles,39
 prx_top,bench_traffic_end_ns,155859
 prx_top,bench_traffic_start_ns,10691
 prx_top,bench_workload_cycles,19072
-prx_top,cell_area_um2,399721
+prx_top,cell_area_um2,400202
 prx_top,core_area_um2,7.90434e+06
 prx_top,die_area_um2,7.99134e+06
 prx_top,excepted_endpoints,2492
 prx_top,exceptions,6
-prx_top,hold_slack_ns,0.072811
+prx_top,hold_slack_ns,0.079278
 prx_top,max_delays_ns,8.47
 prx_top,period_ns,8.47
-prx_top,power_mw,53.7505
-prx_top,setup_slack_ns,0.057374
+prx_top,power_mw,53.7942
+prx_top,setup_slack_ns,0.057436
 prx_top,synth_cells,12624
 prx_top,timed_endpoints,24911
-prx_top,wire_length_um,1.79516e+06
+prx_top,wire_length_um,1.79485e+06
