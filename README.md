@@ -48,6 +48,7 @@ Open:
 - At a release only the design's own bench counts for the partition's mutant draw, and the top's bench alone catches 25 of 30 of it, below the bar.
 - `make layout` runs the top's repair round and five ECO rounds with the scripts as they stand now; run 014 ran its first rounds with earlier versions of them, so a build from a clean checkout need not give the same top. `make signoff` has not run end to end from a clean checkout.
 - `make handoff` ran on these results (GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels in build/handoff). Its constraints need the repository: the mode SDC files source `constraints/prx_*.sdc` by repository path, and the port budgets use the sign-off command's `at_mean_arrival`, so they serve only beside the repository and that command.
+- All levels hold 94,703 cells against the plan's estimate of about 80,000; each level stays under its ceiling in the specification.
 - No run brings the ingress FIFO to 9 or 15 entries from the ports, and BIST is started at two points of a pass only (doc/verification.rst).
 
 ## Tools
