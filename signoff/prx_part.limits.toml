@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 53% starting utilisation, about 1,617 x 1,032 um
+[[goal]]
+figure = "die_area_um2"
+max = 1680000

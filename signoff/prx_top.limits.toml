@@ -92,3 +92,8 @@ max = 44
 [[goal]]
 figure = "bench_decision_latency"
 max = 28
+
+# Outline at RTL freeze: the 2x2 array of partitions with its channels, spine and margins, about 3,335 x 2,397 um
+[[goal]]
+figure = "die_area_um2"
+max = 8050000
