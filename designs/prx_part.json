@@ -22,7 +22,10 @@
       "+test=packets",
       "+test=resets",
       "+test=bist +sram_faults=1a5a5 +sram_fault_ns=260000",
-      "+test=heads +preload=tests/cases/preload +preload_ns=6000 +sram_faults=25a5a +sram_fault_ns=135000"
+      "+test=heads +preload=tests/cases/preload +preload_ns=6000 +sram_faults=25a5a +sram_fault_ns=135000",
+      "+test=ingress",
+      "+test=passes",
+      "+test=counts +preload=tests/cases/preload +preload_ns=6000"
     ]
   },
   "spec": "doc/plan.rst",

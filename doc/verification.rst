@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench (tb/prx_tb.sv) is self-checking and was written from the specification and the interface specification. Every run's expected octets, packets and register values come from the bit-exact reference model (model/prx_model.py) through tests/gen_cases.py, which writes the vector files under tests/cases/. The partition is tested where it stands, as ``dut.u_part0`` to ``dut.u_part3``, by the same bench.
+The top-level testbench (tb/prx_tb.sv) is self-checking and was written from the specification and the interface specification. Every run's expected octets, packets and register values come from the bit-exact reference model (model/prx_model.py) through tests/gen_cases.py, which writes the vector files under tests/cases/. The two built-in runs below make their own in the bench. The partition is tested where it stands, as ``dut.u_part0`` to ``dut.u_part3``, by the same bench.
 
 Runs
 ----
@@ -25,13 +25,103 @@ Runs
      - BIST of all 18 SRAMs through the TAP in mid-traffic, with a coupling fault in some SRAMs that only a descending March element finds, a run no shorter than ten accesses a word, the discard accounting, and no stale octet after the run.
    * - ``test=heads``
      - Preloaded delay-line heads at all eight phases within a word.
+   * - ``test=ingress``
+     - Built in. A core reset, a highway reset and a BIST run, each in traffic twice, once with the ingress FIFO's pointers at entry 9 and once at entry 15, and one more core reset between the BIST runs to clear the FIFO again. Calls 0 to 7 echo their codewords, and every octet is checked. After each core reset, core-ready's first appearance at ``STATUS`` is checked against the edge derived below. After the highway resets, ``PASSES`` of every partition and the calls' octet counts are compared exactly, and each BIST run accounts for every codeword sent from before its start until after core-ready has risen again.
+   * - ``test=passes``
+     - Built in. 18 short frames of slot 0 and partition 2's 60 slots (1,043 codewords, the last frame cut short) take partition 2 to 1,025 passes, one past the carry into bit 10 of ``PASSES``. ``PASSES`` of every partition and the octet counts of the echo calls among them are compared exactly.
+   * - ``test=counts``
+     - The workload's traffic from the same preload, with every call's octet count read before the traffic and again after it has drained. Each count must have moved by exactly the number of octets that left for its call, which are no more than its codewords.
 
-Figures, from ``signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants``: every run passes, coverage is 96.5% of lines and 95.1% of branches, and the mutants check catches 27 of 30 over all modules and 14 of 20 in control logic. The partition's own configuration draws its mutants from the partition's modules alone, and adds the partition bench below. With both benches, ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` (after the BIST hold change of the specification's RTL freeze section) catches 27 of 30 over all modules (bar 26) and 17 of 20 in control logic (bar 14), with 98.9% of lines and 97.0% of branches. The top's bench alone catches 25 of 30 of that draw, which is below the bar that binds at a release, where an extra bench does not count.
+Figures, from ``signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants`` with the ten runs: every run passes, coverage is 96.6% of lines (1,553 of 1,607) and 95.3% of branches (690 of 724), and the mutants check catches 27 of 30 over all modules and 16 of 20 in control logic. The three added runs catch two control mutants that no run caught before, ``capture[6]`` in partition 1's pass controller (``test=counts``) and bit 10 of partition 2's ``PASSES`` (``test=passes``). With the seven earlier runs the same configuration gave 96.5% of lines, 95.1% of branches, 27 of 30 and 14 of 20, on the RTL before the egress packer's data enables. The partition's own configuration draws its mutants from the partition's modules alone, and adds the partition bench below. With both benches, ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` catches 27 of 30 over all modules (bar 26) and 17 of 20 in control logic (bar 14), with 98.9% of lines and 97.0% of branches. The top's bench alone now catches 26 of 30 of that draw, which meets the bar that binds at a release, where an extra bench does not count (the figures by bench are under Partition bench, Results). The ten runs take about 30 s of simulation one after another, against 20 s for the seven before.
+
+Built-in runs
+~~~~~~~~~~~~~
+
+``test=ingress`` and ``test=passes`` write their highway script, actions and expected packets in the bench (tb/prx_tb_runs.svh), because the check they need follows from the specification without the model. Every call that they enable has adaptation off and a shaping coefficient of 0, and its first pass clears it to the unit-pulse filter. It gets only codewords with line bit 0 low, which have an odd magnitude code and never a zero level. Then ``y`` equals the new sample, ``u`` equals ``y``, and the slicer picks the codeword's own level, so each decision repeats its codeword (specification, Equalizer and Slicer). The pad statistic can only rise and every full-set decision is odd, so neither the pad estimate nor a robbed-bit flag moves. Packets are one octet long, and a codeword whose decision may be lost at a reset or a BIST start gives an optional packet. The calls' codewords are drawn by a fixed 32-bit xorshift, so every run sees the same ones.
+
+Core-ready after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=ingress`` releases each core reset between two core edges, so that the synchronizers' edge count is exact, and reads ``STATUS`` back to back across the first edge at which core-ready may rise. We count core edges from the release.
+
+- The top's synchronizer releases the core logic at edge 2, and the partition retimes that reset through its own two stages, so the partition leaves reset at edge 4 (interface specification, Resets and Partition ports).
+- The sweep writes one word an edge for 512 edges and ends at edge 516 (specification, Memory BIST and initialisation).
+- ``cw_ready`` is a registered partition port (edge 517), the top registers it again because both sides register the ports (edge 518, interface specification, Handshakes), and core-ready, which feeds the synchronizers into the other domains, is a register of those (edge 519).
+
+``STATUS`` takes core-ready through a two-stage synchronizer into ``hclk`` and loads it at the end of the address phase, so a read can show it only if two ``hclk`` edges lie between core edge 519 and the end of its address phase. The bench fails a read that shows it sooner, and one that shows it more than one ``hclk`` cycle later. The RTL shows it after exactly two edges at each of the three releases. The depth of the ``hclk`` synchronizer and the register behind ``STATUS`` are the RTL's and not the interface specification's, so this check must follow them if they change. The other runs release the core reset on a core edge, where the first synchronizer stage sees the release in the same edge or the next, so they do not make the check.
+
+Ingress FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+No sequence within the interface specification fills the ingress FIFO to 9 or 15 entries, and we derive the depth that can be reached as follows.
+
+- The framers present at most one codeword every eight ``tdm_clk`` cycles, 488 ns or 57.6 core cycles (interface specification, Highway).
+- A written codeword reaches the core side once the write pointer has passed its four-stage synchronizer, at most five core cycles later. The dealer takes it in the next cycle unless it still holds an earlier codeword for a partition whose ``cw_ready`` is low.
+- ``cw_ready`` is low during the sweeps and BIST, and otherwise only while the partition's four-entry queue holds two codewords. A pass lasts 39 cycles (pass schedule, Derived figures), less than the 57.6 cycles between any two codewords, so the queue never holds a second one (specification, Clocks and rates).
+- Where the core side stops, the FIFO is emptied rather than filled. A BIST start lowers core-ready, the dealer flushes what the FIFO holds, and the highway side discards from two ``tdm_clk`` cycles later (interface specification, Memory BIST). A core reset clears both sides, and the highway side discards until core-ready rises again (interface specification, Resets).
+
+Each codeword therefore leaves the FIFO about six core cycles (51 ns) after it is written, long before the next one arrives, and the FIFO holds one entry at most. The write side sees the read pointer through its own four-stage synchronizer, at most five ``tdm_clk`` cycles (305 ns) late, so it too never counts more than one, and the full flag never rises. A probe of the two binary pointers, in a copy of the bench outside the repository, found one entry at most and the full flag never high in all ten runs.
+
+The failing case of the design review is the pointers left apart by a reset of one domain (for example a write pointer cleared to 0 against a read pointer left at 9), not the fill. ``test=ingress`` therefore makes each reset and each BIST start when exactly 9 or 15 codewords have been written since the FIFO was last cleared, so that both pointers stand at that entry, and checks every octet that comes out after it. A copy of the RTL whose read pointer is not cleared by a highway reset fails the run at the first highway reset (below).
+
+Checks of the added runs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new check was shown to fail once on a planted fault. Mutants were run from sign-off's mutated netlists, the RTL fault in a copy of the RTL, and the other faults in copies of the bench with one line changed, all outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - planted fault
+     - first failing line
+   * - core-ready not sooner than two ``hclk`` edges after core edge 519 (``test=ingress``)
+     - the partition's reset synchronizer bypassed (mutant 14 of the partition's draw)
+     - ``ERROR core-ready seen at STATUS 0 hclk edges after core edge 519 of the reset release, sooner than the sweep and synchronizers allow``
+   * - core-ready not later than three ``hclk`` edges after core edge 519
+     - the bench's limit set to one edge
+     - ``ERROR core-ready seen at STATUS only 2 hclk edges after core edge 519 of the reset release``
+   * - every read of the poll answers OKAY
+     - the poll reads ``CTRL`` in place of ``STATUS``
+     - ``ERROR STATUS read 0 of the core-ready poll: response 1``
+   * - the poll's reads are back to back
+     - a gap of 20 ``hclk`` cycles after the eleventh read
+     - ``ERROR core-ready poll: STATUS reads not back to back``
+   * - core-ready does not fall again during the poll
+     - the 51st read taken as 0
+     - ``ERROR core-ready fell again during the poll after a core reset``
+   * - core-ready is seen within the poll
+     - the poll cut to 30 reads
+     - ``ERROR core-ready not seen during the poll after a core reset``
+   * - the poll starts at least three ``hclk`` cycles ahead of edge 519
+     - the poll started at edge 519
+     - ``ERROR core-ready poll began too late``
+   * - every octet of the echo calls (``test=ingress``)
+     - the FIFO's read pointer not cleared by a highway reset (a copy of rtl/top/ingress_fifo.sv)
+     - ``ERROR egress: call 3 word 0x0000008c last 1, expected call 3 data 0x00000020 last 1``
+   * - ``PASSES`` compared exactly (``test=passes``)
+     - bit 10 of partition 2's ``PASSES`` taken as 0 in its increment (mutant 99 of the top's draw)
+     - ``ERROR AHB read 0x680c: 0x00000001, expected 0x00000401 under mask 0xffffffff``
+   * - the echo calls' octet counts compared exactly (``test=ingress``)
+     - the expected count raised by one
+     - ``ERROR AHB read 0x4018: 0x00000008, expected 0x00000009 under mask 0xffffffff``
+   * - every call's count moves by its octets (``test=counts``)
+     - ``capture[6]`` in partition 1's pass controller inverted (mutant 102 of the top's draw)
+     - ``ERROR call 5: count word 50529 after 2 octets, 65 before``
+   * - every count read answers OKAY
+     - the count word's address off by two bytes
+     - ``ERROR read of call 0's count word: response 1``
+   * - no call has more packets than codewords
+     - the limit lowered by one
+     - ``ERROR call 0: 2 packets from 2 codewords``
+   * - some count moves
+     - no count taken as moved
+     - ``ERROR no octet count moved``
 
 Surviving mutants
 -----------------
 
-Each survivor of the top's draw but the count read-back's was run against the bench by hand and passes every run, and none of those is reachable through the ports within the interface contract, for the reasons below.
+Each survivor of the top's draw was run against the bench by hand, the three added runs included, and passes every run. None of them is reachable through the ports within the interface contract, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -44,20 +134,16 @@ Each survivor of the top's draw but the count read-back's was run against the be
      - the four partitions sweep and run BIST in lockstep, so partition 0 is never the last to become ready
    * - the FIFO's write-pointer synchronizer without reset
      - after a core reset the read side stays blocked through the clear handshake, which lasts longer than the synchronizer takes to flush
-   * - bit 10 of a partition's ``PASSES`` stuck at 0
-     - it needs 1,024 passes in one partition, about 500 us of highway and several seconds more simulation than the bench's budget
    * - ``pass_free`` stuck at 1
      - it needs two passes of one partition to start under 32 cycles apart, and the framers' contract spaces codewords at least 57 core cycles apart
    * - a partition's reset synchronizer first stage without reset
      - that partition leaves reset a cycle early, but core-ready waits for all four sweeps, so no port shows it
    * - the register bridge's ``busy_seen`` condition inverted
      - it changes only how many cycles an abandoned transfer takes to end in ERROR when core-ready falls
-   * - ``capture[6]`` in partition 1's pass controller inverted
-     - it changes the octet count of a few calls. The workload read every call's count back and caught it, but that read-back took the run past 20,000 cycles, and the sample of sixteen calls that stands in its place misses them. A run of its own for the counts is open
    * - the AHB slave's ``state == OPEN`` stuck at 1
      - the slave leaves OPEN only while it owns the data phase, when HREADY equals its own low HREADYOUT, so any other value breaks AHB-Lite
 
-The partition's own draw, with both benches, leaves three survivors over all modules and three in control logic. The partition bench catches two mutants that the top's ports cannot show: ``dec_seq`` without reset, which the top takes only with ``dec_valid``, and the partition's reset synchronizer bypassed, which moves core-ready two cycles earlier behind its synchronizers. For the six that remain we looked for a run within the interface contract and found none, for the reasons below. Neither bench looks inside the design.
+The partition's own draw, with both benches, leaves three survivors over all modules and three in control logic. The partition bench catches two mutants that the top's ports cannot show: ``dec_seq`` without reset, which the top takes only with ``dec_valid``, and ``dec_valid`` without reset (control), which falls at the first edge of the reset while the top's gather is itself in reset. The partition's reset synchronizer bypassed moves core-ready two core cycles (16.9 ns) earlier, more than an ``hclk`` period, and ``test=ingress`` catches it at ``STATUS``. For the six that remain we looked for a run within the interface contract and found none, for the reasons below. Neither bench looks inside the design.
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +157,11 @@ The partition's own draw, with both benches, leaves three survivors over all mod
    * - the inverted clock of the gate in front of the shaping limits
      - the limit registers load at the falling edge inside the precompute's last step instead of at the edge that ends it. Their input is loaded at the edge that begins that step, and the step comes after the running pass has used the old limits in its cycles 22 and 23, so every pass uses the same values
    * - the BIST engine's address not cleared on entering a March element (control)
-     - not studied beyond the runs of both benches, in which it changes no port; a listed weakness
+     - in the RTL as Yosys reads it, the condition selects what the BIST port's address register loads. The mutant lets that register take the engine's address in the two idle cycles of ENTER instead of keeping its own, and the first March cycle loads the right address again, so only idle SRAM pins change
    * - the clock-gate enable of coefficient bank 1 stuck at 1 (control)
      - the same kind of mutant as a survivor of the top's draw: it reloads an idle bank's address register, which nothing reads
    * - ``bank_clash`` taking every update cycle as cycle 16 (control)
-     - not studied beyond the runs of both benches, in which it changes no port; a listed weakness
+     - a pass then cannot start in any update cycle of the pass before it, which matters only while a second codeword of the partition waits. A partition's codewords come at least 57.6 core cycles apart, a pass lasts 39, and the ingress FIFO never holds more than one codeword (Ingress FIFO depth), so no run within the contract queues two
 
 Partition bench
 ---------------
@@ -140,22 +226,27 @@ The BIST engine then dropped its hold in the cycle before the sweep became busy,
    :header-rows: 1
 
    * - figure
-     - top bench alone
-     - both benches
+     - top bench, seven runs
+     - top bench, ten runs
+     - both benches, ten top runs
    * - mutants caught, all modules (bar 26 of 30)
      - 25
+     - 26
      - 27
    * - mutants caught, control logic (bar 14 of 20)
+     - 16
      - 16
      - 17
    * - line coverage
      - 98.9%
+     - 98.9%
      - 98.9% (846 of 855)
    * - branch coverage
      - 96.7%
+     - 96.7%
      - 97.0% (356 of 367)
 
-The top bench's column comes from the same run, as sign-off's figure for the design's own bench. At a release only the design's own bench counts, and 25 of 30 is below the bar there.
+The columns come from ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` before and after the top bench's three added runs, the top bench's own as sign-off's figure for the design's own bench. Both benches gave 27 and 17 before the added runs too. At a release only the design's own bench counts. Its 26 of 30 meets the bar there because ``test=ingress`` catches the partition's reset synchronizer bypassed, which only the partition bench caught before. A release run cannot be limited to these checks (sign-off refuses ``--release`` with ``--only``), so that bar is read from sign-off's note on the design's own bench.
 
 Each check was also shown to fail on a copy of the partition RTL with one planted fault, outside the repository.
 
@@ -228,13 +319,15 @@ Own checks
 Final netlists
 --------------
 
-In run 014 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed the partition's four chains and all 19 chains of the final top with the partitions' chains. The partition bench does not take part in gate-level simulation, which runs the design's own bench only.
+In run 014 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed the partition's four chains and all 19 chains of the final top with the partitions' chains. The partition bench does not take part in gate-level simulation, which runs the design's own bench only. With the three added runs, ``signoff run signoff/prx_part.toml --only gatesim`` and ``signoff run signoff/prx_top.toml --only gatesim`` passed all ten runs on each level's synthesized and final netlists, from three random starts and from all ones (20 of 20 items at each level). The slowest, ``test=passes``, takes about 20 s on the final netlist.
 
 Known gaps
 ----------
 
-- No run brings the ingress FIFO to 9 or 15 entries from the ports, because the framers' contract of one codeword every eight ``tdm_clk`` cycles cannot fill it. The pointer and clear logic was exercised at those depths only in trials with a stand-in partition, outside the repository.
-- BIST is started at two points of a pass, not at every cycle.
+- No run brings the ingress FIFO to 9 or 15 entries from the ports, because no sequence within the specification holds more than one (Ingress FIFO depth). ``test=ingress`` puts the pointers at entries 9 and 15 instead, and the full flag is never raised in any run.
+- BIST is started at four points of the traffic (two in ``test=bist``, two in ``test=ingress``), not at every cycle of a pass. The top's drain lasts 512 cycles before the partitions' engines start, so the pass phase at the start does not reach them, and only the partition bench could start an engine at a chosen cycle of a pass.
+- ``PASSES`` is taken past bit 10 in partition 2 only, because each partition's 1,025 passes cost 500 us of highway.
+- The core-ready check after a core reset holds the RTL's depth of the ``hclk`` synchronizer and the ``STATUS`` register, which the interface specification does not state.
 - In ``test=pass_write`` a write-back over the shaping word cannot be told apart from a pass that ran on the host's value, so that word is checked less strictly than the others.
-- Runs other than the workload use short frames of 8 to 32 slots, which the specification allows, so the long ``egr_ready`` stall spans about two frames of nine slots.
+- Runs other than the workload and ``test=counts`` use short frames of 8 to 61 slots, which the specification allows, so the long ``egr_ready`` stall spans about two frames of nine slots.
 - The limit passes sit inside ``test=regmap`` and are drawn for partition 0 mostly. Another draw of the same kind of mutant may need more of them.

@@ -159,6 +159,7 @@ module prx_tb;
   `include "prx_tb_tap.svh"
   `include "prx_tb_highway.svh"
   `include "prx_tb_steps.svh"
+  `include "prx_tb_runs.svh"
 
   // WATCHDOG
   // The limit comes from the run's action file, so every run has its own.
@@ -185,7 +186,7 @@ module prx_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test= given");
     end
-    case_dir = {"tests/cases/", test_name};
+    case_dir = {"tests/cases/", test_name == "counts" ? "workload" : test_name};
     load_vectors();
     $display("%t run %s: %0d highway entries, %0d actions, %0d egress words", $realtime, test_name,
              highway_length, action_length, expected_length);

@@ -30,6 +30,7 @@ int           ahb_completed;
 logic [31:0]  ahb_result_data [AHB_TAGS];
 logic [1:0]   ahb_result_resp [AHB_TAGS];
 int           ahb_result_waits [AHB_TAGS];
+realtime      ahb_address_end_ns [AHB_TAGS];  // edge that ended the address phase
 
 logic         ahb_address_busy;
 ahb_request_t ahb_address_request;
@@ -168,6 +169,7 @@ always @(posedge ahb_hclk) begin
         ahb_data_busy = 1'b0;
       end
       if (ahb_address_busy) begin
+        ahb_address_end_ns[ahb_address_tag % AHB_TAGS] = $realtime;
         ahb_data_request = ahb_address_request;
         ahb_data_tag = ahb_address_tag;
         ahb_data_waits = 0;

@@ -8,6 +8,7 @@ bit  egress_in_packet [256];
 int  egress_mandatory_left;
 int  egress_words_seen;
 int  egress_packets_seen;
+int  egress_call_packets [256];
 int  egress_optional_seen;
 int  egress_optional_skipped;
 int  egress_mode;
@@ -38,6 +39,7 @@ task automatic egress_build_lists();
   packet_start = 1'b1;
   for (int c = 0; c < 256; c++) begin
     egress_list[c].delete();
+    egress_call_packets[c] = 0;
     egress_position[c] = 0;
     egress_in_packet[c] = 1'b0;
   end
@@ -104,6 +106,7 @@ task automatic egress_accept(logic [7:0] call, logic [31:0] data, logic last);
   if (last) begin
     egress_in_packet[call] = 1'b0;
     egress_packets_seen++;
+    egress_call_packets[call]++;
     if (expected_words[index][EXP_OPTIONAL]) egress_optional_seen++;
     else egress_mandatory_left--;
   end

@@ -4,6 +4,7 @@ bit   highway_start;
 bit   highway_finished;
 bit   highway_at_edge;         // the driver has just woken on a tdm_clk edge
 int   highway_sent;
+int   highway_sent_slot [256];
 event highway_codeword;
 bit   highway_verbose;
 
@@ -12,6 +13,7 @@ initial begin
   highway_finished = 1'b0;
   highway_at_edge = 1'b0;
   highway_sent = 0;
+  for (int s = 0; s < 256; s++) highway_sent_slot[s] = 0;
   highway_verbose = $test$plusargs("highway_verbose");
   tdm_valid = 1'b0;
   tdm_code = '0;
@@ -42,6 +44,7 @@ task automatic highway_codeword_out(logic [31:0] word);
   tdm_code <= word[15:8];
   tdm_mframe <= word[4:0];
   highway_sent++;
+  highway_sent_slot[word[23:16]]++;
   if (highway_verbose) $display("%t highway %0d slot %0d code %02h mframe %0d", $realtime, highway_sent, word[23:16], word[15:8], word[4:0]);
   -> highway_codeword;
   for (int i = 1; i < 8; i++) begin
@@ -88,7 +91,8 @@ initial begin
           automatic int cycles = int'(word[11:0]);
           automatic int ahb_phase = int'(word[15:12]);
           automatic bit ahb_write = word[16];
-          core_reset_in_traffic(cycles, ahb_phase, ahb_write);
+          automatic bit timed = word[17];
+          core_reset_in_traffic(cycles, ahb_phase, ahb_write, timed);
         join_none
       end
       default: fail($sformatf("highway script word %0d: unknown operation %0d", i, word[31:28]));

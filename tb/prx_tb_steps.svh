@@ -13,6 +13,10 @@ function automatic logic [15:0] partition_register(int partition, int address);
   return 16'h4000 + 16'(partition * 16'h1000) + 16'(address * 4);
 endfunction
 
+function automatic logic [15:0] state_word(int call, int word);
+  return 16'h4000 + 16'((call & 3) * 16'h1000) + 16'((call >> 2) * 32) + 16'(word * 4);
+endfunction
+
 // STEPS
 localparam int STEP_WAIT_CYCLES      = 1;
 localparam int STEP_EGRESS_MODE      = 2;
@@ -37,6 +41,8 @@ localparam int STEP_CORE_RESET_CHECK = 20;
 localparam int STEP_MARK_TIME        = 21;
 localparam int STEP_ACCOUNT_START    = 23;
 localparam int STEP_ACCOUNT_CHECK    = 24;
+localparam int STEP_COUNTS_BEFORE    = 25;
+localparam int STEP_COUNTS_CHECK     = 26;
 
 // STEP STATE
 longint      core_release_cycle;          // core cycle of the last core reset release
@@ -51,6 +57,7 @@ int          pass_write_count;
 int          pass_write_word [PASS_WRITE_TRIALS];
 int          pass_write_offset [PASS_WRITE_TRIALS];
 int          pass_write_class [PASS_WRITE_TRIALS];  // 0 host value stands, 1 pass ran on it
+logic [15:0] counts_before [240];
 
 initial begin
   core_release_cycle = 0;
@@ -143,6 +150,8 @@ task automatic run_step(logic [103:0] entry);
     end
     STEP_ACCOUNT_START: account_read(account_base);
     STEP_ACCOUNT_CHECK: account_check_step(int'(data));
+    STEP_COUNTS_BEFORE: counts_read(counts_before);
+    STEP_COUNTS_CHECK: counts_check_step();
     default: fail($sformatf("unknown step %0d", code));
   endcase
 endtask
@@ -173,7 +182,9 @@ endtask
 // tdm_clk cycle after the reset. An AHB access to a core register follows at once.
 // The waiting transfer is a read of PASSES, or a write of CTRL that the run reads
 // back as 0 once the core is ready, since the reset must not let it land late.
-task automatic core_reset_in_traffic(int cycles, int ahb_phase, bit ahb_write);
+// A timed reset is released between two core edges, where the synchronizer's edge
+// count is exact, and core-ready's first appearance at STATUS is then checked.
+task automatic core_reset_in_traffic(int cycles, int ahb_phase, bit ahb_write, bit timed);
   int          waiting_tag;
   int          first_tag;
   ahb_request_t request;
@@ -202,8 +213,16 @@ task automatic core_reset_in_traffic(int cycles, int ahb_phase, bit ahb_write);
   end
 
   @(highway_codeword);
-  @(posedge core_clk);
-  core_rst_n <= 1'b1;
+  if (timed) begin
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    fork
+      ready_edge_check();
+    join_none
+  end else begin
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+  end
 
   request = ahb_make(1'b0, REG_CTRL, 32'd0);
   first_tag = ahb_push(request);
@@ -211,6 +230,63 @@ task automatic core_reset_in_traffic(int cycles, int ahb_phase, bit ahb_write);
   if (resp != RESP_ERROR || ahb_result_waits[first_tag % AHB_TAGS] != 1) begin
     fail($sformatf("AHB read of CTRL after the core reset: response %0d after %0d wait cycles, expected an immediate ERROR",
                    resp, ahb_result_waits[first_tag % AHB_TAGS]));
+  end
+endtask
+
+// CORE-READY AFTER A TIMED CORE RESET
+// Core-ready can rise no sooner than the core edge READY_EDGE after the port rises
+// between two edges. STATUS reads then poll back to back across that edge. A read
+// shows the bit only once two hclk edges have passed after it (the synchronizer's
+// stages) before the end of its address phase, where STATUS is loaded.
+localparam int READY_EDGE     = 519;
+localparam int READY_LEAD     = 60;  // core cycles of polling ahead of READY_EDGE
+localparam int READY_POLLS    = 64;
+localparam int READY_HCLK_MIN = 2;   // hclk edges from READY_EDGE to the first read that shows it
+localparam int READY_HCLK_MAX = 3;
+
+task automatic ready_edge_check();
+  realtime     ready_ns;
+  int          first_tag;
+  int          seen;
+  int          edges;
+  logic [31:0] data;
+  logic [1:0]  resp;
+
+  repeat (READY_EDGE - READY_LEAD) @(posedge core_clk);
+  first_tag = ahb_pushed;
+  for (int i = 0; i < READY_POLLS; i++) void'(ahb_push(ahb_make(1'b0, REG_STATUS, 32'd0)));
+  repeat (READY_LEAD) @(posedge core_clk);
+  ready_ns = $realtime;
+  ahb_wait(first_tag + READY_POLLS - 1, data, resp);
+
+  seen = -1;
+  for (int i = 0; i < READY_POLLS; i++) begin
+    int tag;
+    tag = (first_tag + i) % AHB_TAGS;
+    if (ahb_result_resp[tag] != RESP_OKAY) begin
+      fail($sformatf("STATUS read %0d of the core-ready poll: response %0d", i, ahb_result_resp[tag]));
+    end
+    if (i > 0 && ahb_address_end_ns[tag] - ahb_address_end_ns[(first_tag + i - 1) % AHB_TAGS] > 1.5 * hclk_period_ns) begin
+      fail("core-ready poll: STATUS reads not back to back");
+    end
+    if (ahb_result_data[tag][0] && seen < 0) seen = i;
+    if (!ahb_result_data[tag][0] && seen >= 0) fail("core-ready fell again during the poll after a core reset");
+  end
+  if (seen < 0) fail("core-ready not seen during the poll after a core reset");
+  if (ahb_address_end_ns[first_tag % AHB_TAGS] > ready_ns - 3.0 * hclk_period_ns) fail("core-ready poll began too late");
+
+  // An hclk edge within 0.1 ns before the core edge counts as after it.
+  edges = 0;
+  for (int i = 0; i < seen; i++) begin
+    if (ahb_address_end_ns[(first_tag + i) % AHB_TAGS] > ready_ns - 0.1) edges++;
+  end
+  $display("%t core-ready first seen at STATUS %0d hclk edges after core edge %0d", $realtime, edges, READY_EDGE);
+  if (edges < READY_HCLK_MIN) begin
+    fail($sformatf("core-ready seen at STATUS %0d hclk edges after core edge %0d of the reset release, sooner than the sweep and synchronizers allow",
+                   edges, READY_EDGE));
+  end
+  if (edges > READY_HCLK_MAX) begin
+    fail($sformatf("core-ready seen at STATUS only %0d hclk edges after core edge %0d of the reset release", edges, READY_EDGE));
   end
 endtask
 
@@ -430,6 +506,46 @@ task automatic account_check_step(int window);
     fail($sformatf("%0d codewords sent, but %0d passes, %0d discards and %0d flushes counted",
                    window, passes, discarded, flushed));
   end
+endtask
+
+// OCTET COUNTS
+// Every call's count word, before the traffic and after it has drained. Each
+// decision of an enabled call adds one (saturating at 16 bits), and each leaves
+// as a one-octet packet.
+task automatic counts_read(output logic [15:0] counts [240]);
+  int          tags [240];
+  logic [31:0] data;
+  logic [1:0]  resp;
+  for (int c = 0; c < 240; c++) begin
+    tags[c] = ahb_push(ahb_make(1'b0, state_word(c, 6), 32'd0));
+  end
+  for (int c = 0; c < 240; c++) begin
+    ahb_wait(tags[c], data, resp);
+    if (resp != RESP_OKAY) fail($sformatf("read of call %0d's count word: response %0d", c, resp));
+    counts[c] = data[15:0];
+  end
+endtask
+
+task automatic counts_check_step();
+  logic [15:0] counts_after [240];
+  int          changed;
+  counts_read(counts_after);
+  changed = 0;
+  for (int c = 0; c < 240; c++) begin
+    int expected;
+    expected = int'(counts_before[c]) + egress_call_packets[c];
+    if (expected > 65535) expected = 65535;
+    if (egress_call_packets[c] > highway_sent_slot[c]) begin
+      fail($sformatf("call %0d: %0d packets from %0d codewords", c, egress_call_packets[c], highway_sent_slot[c]));
+    end
+    if (int'(counts_after[c]) != expected) begin
+      fail($sformatf("call %0d: count word %0d after %0d octets, %0d before", c, counts_after[c],
+                     egress_call_packets[c], counts_before[c]));
+    end
+    if (counts_after[c] != counts_before[c]) changed++;
+  end
+  $display("%t octet counts of 240 calls checked, %0d of them moved", $realtime, changed);
+  if (changed == 0) fail("no octet count moved");
 endtask
 
 // BUS PROTOCOL

@@ -1,5 +1,6 @@
 // VECTOR FILES
-// Written by tests/gen_cases.py into tests/cases/<test>/.
+// Written by tests/gen_cases.py into tests/cases/<test>/, or for the built-in
+// runs by prx_tb_runs.svh.
 localparam int HIGHWAY_MAX  = 65536;
 localparam int ACTION_MAX   = 16384;
 localparam int EXPECTED_MAX = 65536;
@@ -48,9 +49,13 @@ task automatic load_vectors();
   for (int i = 0; i < ACTION_MAX; i++) action_list[i] = {16'd0, ACT_END, 80'd0};
   for (int i = 0; i < EXPECTED_MAX; i++) expected_words[i] = 64'd1 << EXP_END;
 
-  $readmemh({case_dir, "/highway.hex"}, highway_script);
-  $readmemh({case_dir, "/actions.hex"}, action_list);
-  $readmemh({case_dir, "/egress.hex"}, expected_words);
+  if (builtin_run(test_name)) begin
+    build_builtin(test_name);
+  end else begin
+    $readmemh({case_dir, "/highway.hex"}, highway_script);
+    $readmemh({case_dir, "/actions.hex"}, action_list);
+    $readmemh({case_dir, "/egress.hex"}, expected_words);
+  end
 
   highway_length = 0;
   while (highway_length < HIGHWAY_MAX && highway_script[highway_length][31:28] != HW_END) highway_length++;
@@ -58,6 +63,7 @@ task automatic load_vectors();
   while (action_length < ACTION_MAX && action_list[action_length][87:80] != ACT_END) action_length++;
   expected_length = 0;
   while (expected_length < EXPECTED_MAX && !expected_words[expected_length][EXP_END]) expected_length++;
+  if (test_name == "counts") counts_extend();
 
   watchdog_us = 1000.0;
   for (int i = 0; i < action_length; i++) begin

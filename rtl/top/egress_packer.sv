@@ -359,8 +359,6 @@ module egress_packer (
   logic        out_free;
   logic        out_load;
   logic        skid_load;
-  logic        out_clk;
-  logic        skid_clk;
 
   assign up_ready = ~skid_valid;
   assign out_free = ~egr_valid | egr_ready;
@@ -381,36 +379,30 @@ module egress_packer (
     end
   end
 
-  prx_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk or negedge rst_n) begin
+  // The output registers load through a data enable on the free-running
+  // clock, not through a clock gate. egr_ready arrives from the packet engine at the port budget, and
+  // a clock gate's enable must settle before the gate's own clock edge,
+  // which the tree brings up to 1.9 ns ahead of the port registers' mean.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       egr_data <= 32'd0;
       egr_call <= 8'd0;
       egr_last <= 1'b0;
-    end else begin
+    end else if (out_load) begin
       egr_data <= skid_valid ? skid_data : up_data;
       egr_call <= skid_valid ? skid_call : load_call;
       egr_last <= skid_valid ? skid_last : up_last;
     end
   end
 
-  prx_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= up_data;
-    skid_call <= load_call;
-    skid_last <= up_last;
+  // The skid register's enable holds egr_ready too, so it is a data enable
+  // for the same reason.
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_data <= up_data;
+      skid_call <= load_call;
+      skid_last <= up_last;
+    end
   end
 
   assign idle = ~sending & ~reading & ~egr_valid & ~skid_valid;
