@@ -59,7 +59,13 @@ proc ::pad_pins {pins name {buffers 1}} {
   set x 0
   set y 0
   foreach pin $pins {
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    # A partition's pad stands at its clock pin, not at the middle of the
+    # partition, so that its wire is short.
+    if {[::is_block $pin] && ![::is_memory $pin]} {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+    } else {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    }
     incr x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
@@ -114,7 +120,18 @@ proc ::balance_round {} {
     set sram [dict get $arrival [get_full_name $pin]]
     set last [tcl::mathfunc::max {*}[lmap reader $readers {dict get $arrival $reader}]]
     if {$last - $sram > $::balance_lead} {
-      ::pad_pins [list $pin] [regsub -all {[^A-Za-z0-9_]} [get_name [get_cells -of_objects $pin]] _]
+      # The macro's other pins on the same net (A_BIST_CLK beside A_CLK) move
+      # with it. all_registers gives A_CLK alone, and in run 014 each padded
+      # SRAM left its A_BIST_CLK on the leaf net, up to 0.4 ns early.
+      set net [get_full_name [get_nets -of_objects $pin]]
+      set together {}
+      foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+        set other_net [get_nets -quiet -of_objects $other]
+        if {$other_net ne "" && [get_full_name $other_net] eq $net} {
+          lappend together $other
+        }
+      }
+      ::pad_pins $together [regsub -all {[^A-Za-z0-9_]} [get_name [get_cells -of_objects $pin]] _]
       incr padded
     } else {
       foreach reader $readers {

@@ -16,7 +16,7 @@ PART_RESULTS = $(FLOW_BUILD)/prx_part/results/ihp-sg13g2/prx_part/base
 TOP_RESULTS = $(FLOW_BUILD)/prx_top/results/ihp-sg13g2/prx_top/base
 
 .PHONY: part-synth part-floorplan part-place part-timing part-abstract part-check part-check-bad
-.PHONY: part-cts part-route part-repair part-eco part-final part-clock top-cts top-route top-final top-repair top-eco top-clock
+.PHONY: part-cts part-route part-repair part-eco part-final part-clock top-cts top-route top-final top-repair top-eco top-eco-round top-eco-loop top-clock
 .PHONY: top-synth top-floorplan top-place top-timing top-check ci-place flow-clean part-orfs top-orfs part-picture top-picture
 
 # PARTITION
@@ -127,8 +127,17 @@ top-repair:
 top-eco:
 	rm -rf $(TOP_ECO_SIGNOFF)
 	$(SIGNOFF) run signoff/prx_top.toml --only timing --out $(TOP_ECO_SIGNOFF) || test -s $(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-	$(TOP_FLOW) NUM_CORES=12 run RUN_SCRIPT=$(PRX_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_route_eco PRX_ECO_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics
+	$(MAKE) --no-print-directory top-eco-round
+
+# One ECO round on the extraction already in TOP_ECO_SIGNOFF
+TOP_ECO_CORES ?= 12
+top-eco-round:
+	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(PRX_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_route_eco PRX_ECO_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# ECO rounds until sign-off's timing report calls for none (flow/top_eco_loop.sh)
+top-eco-loop:
+	TOP_ECO_SIGNOFF=$(TOP_ECO_SIGNOFF) SIGNOFF=$(SIGNOFF) MAKE="$(MAKE)" bash flow/top_eco_loop.sh
 
 top-clock:
 	$(foreach corner,slow fast,$(TOP_FLOW) CORNERS=$(corner) run RUN_SCRIPT=$(PRX_ROOT)/flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_$(corner) &&) true

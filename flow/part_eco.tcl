@@ -118,6 +118,14 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $resized buffers resized, $inserted inserted"
 
+# HOLD MARGIN
+# The strengthened drivers take hold slack from the SRAM inputs: in run 014
+# the partition ended at +0.017 ns at coefficient bank 1's A_DIN[62] at the
+# fast corner, and the same pin in u_part3 read -0.006 ns in flat timing.
+# Hold is repaired again to HOLD_SLACK_MARGIN, so that the partition keeps
+# the margin that the in-context difference needs.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
 # Cells that kept their master and place are locked, so that only new and
 # resized ones move.
 set kept {}

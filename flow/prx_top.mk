@@ -56,12 +56,14 @@ export PRX_TRUNK_BANDS = 4
 export PRX_GATE_SINKS = 6
 
 # The taps are padded to the partitions' registers, whose latency comes from
-# the slow view, and the leaves are then trimmed as in the partition. 0.3 ns
-# at the top is meant to leave the partition's own spread room within the
-# 0.7 ns of skew.
+# the slow view, and the leaves are then trimmed as in the partition. A
+# partition pin counts at its mean inner latency, so the floor of 0.15 ns
+# below the latest sink keeps the groups' centres inside the plan's 0.25 ns
+# of balance with 0.1 ns left for routing. Run 014 used 0.3 ns and its
+# centres lay 0.508 ns apart.
 export PRX_CLOCK_TAPS = 1
 export PRX_BLOCK_VIEW = $(PART_VIEWS)/prx_part_slow.lib
-export PRX_CLOCK_SPREAD = 0.3
+export PRX_CLOCK_SPREAD = 0.15
 export PRX_SRAM_LEAD = 0.07
 export PRX_PAD_STEP = 0.12
 

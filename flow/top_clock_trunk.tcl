@@ -20,6 +20,18 @@ proc ::iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A point the given distance outside a block's pin, across the block edge
+# that the pin lies on
+proc ::outside_pin {iterm distance} {
+  lassign [::iterm_center $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set sides [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $distance}] $y] \
+                  [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $distance}] $y] \
+                  [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $distance}]] \
+                  [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $distance}]]]
+  return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+}
+
 # A buffer at x y driven by the input net, with a new output net
 proc ::clock_buffer {name master x y input} {
   set block [ord::get_db_block]
@@ -90,7 +102,20 @@ foreach tap $taps {
   set tap_net [::clock_buffer clktap_$group $tap_cell $tap_x $y $net]
   foreach iterm [dict get $groups $group] {
     $iterm disconnect
-    $iterm connect $tap_net
+    if {[string match part_* $group]} {
+      # A partition's clock pin carries its inner root net, two drive-16
+      # buffers and 144 fF, and the partition was built and its views
+      # written with a strong driver right at the pin (0.24 ns of slew). In
+      # run 014 one pad drove both partitions of a column over the channel,
+      # and the pins saw 0.34 to 0.53 ns, which slowed the partition's root
+      # buffer against its SRAM branch. Each pin gets its own drive-16
+      # buffer just outside it.
+      lassign [::outside_pin $iterm [ord::microns_to_dbu 8]] pin_x pin_y
+      set pin_net [::clock_buffer clkpin_[[$iterm getInst] getName] $trunk_cell $pin_x $pin_y $tap_net]
+      $iterm connect $pin_net
+    } else {
+      $iterm connect $tap_net
+    }
   }
   lappend tap_nets [$tap_net getName]
   puts [format "Trunk tap %s at x %.1f um, %d sinks" $group [ord::dbu_to_microns $tap_x] [llength [dict get $groups $group]]]

@@ -62,7 +62,7 @@ foreach pin [all_registers -clock_pins] {
   }
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   if {$driver ne ""} {
-    dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    dict lappend clock_drivers [get_full_name [get_cells -of_objects $driver]] $pin
   }
 }
 
@@ -96,14 +96,70 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach name [dict keys $clock_drivers] {
+# A drive-8 driver becomes drive 16. Behind a drive-16 driver the slow pins
+# get a drive-8 buffer of their own at their centre: in the test of the
+# closure run a drive-16 TAP clock buffer left two registers at 160 ps at
+# the typical corner, and the round could make it no stronger.
+set near_buffers 0
+dict for {name pins} $clock_drivers {
   set cell [get_cells $name]
   set master [get_property $cell ref_name]
   if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
     replace_cell $cell [::stronger_master $master]
     incr strengthened
+  } elseif {$master eq "sg13g2_buf_8"} {
+    replace_cell $cell sg13g2_buf_16
+    incr strengthened
+  } elseif {$master eq "sg13g2_buf_16"} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set count [llength $pins]
+    incr near_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+      -buffer_name clkeco_near_[regsub -all {[^A-Za-z0-9_]} $name _] -net_name clkeco_near_net_[regsub -all {[^A-Za-z0-9_]} $name _]
   }
 }
+puts "eco drivers: $near_buffers clock buffers put beside slow clock pins behind drive-16 drivers"
+
+# SRAM CLOCK PINS
+# Both clock pins of a ring SRAM carry core_clk, but the balance step pads
+# each pin on its own. In run 014 ring SRAM 0's A_BIST_CLK stayed on the
+# leaf net 0.4 ns ahead of its A_CLK and its read registers. A_BIST_CLK joins
+# A_CLK's net again, as after the tree, and a buffer left without loads goes.
+set block [ord::get_db_block]
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm A_CLK] getNet]
+  set bist_term [$inst findITerm A_BIST_CLK]
+  set bist [$bist_term getNet]
+  if {$clock eq "NULL" || $bist eq "NULL" || [$clock getName] eq [$bist getName]} {
+    continue
+  }
+  $bist_term disconnect
+  $bist_term connect $clock
+  incr joined
+  set net $bist
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+puts "eco drivers: $joined SRAM BIST clock pins joined to their A_CLK nets"
 
 # CLOCK FANOUT AND SPREAD
 # A clock buffer with more than eight loads, or a leaf buffer whose registers
@@ -173,3 +229,10 @@ foreach inst [$block getInsts] {
   incr split
 }
 puts "eco drivers: $strengthened strengthened, $spread_sized clock buffers sized by spread, $inserted buffers inserted, $split clock buffers split"
+
+# SETUP MARGIN
+# The packer's 256 clock-gate enables behind plen_change missed by 0.07 ns
+# in sign-off's extraction in two rounds running, after each round's own
+# repair had met them in the flow's estimate of the new wires. Setup is
+# repaired here to 0.1 ns, ahead of the round's hold repair.
+repair_timing -setup -setup_margin 0.1

@@ -30,8 +30,18 @@ def kit():
     return Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 
 
+def platform():
+    return Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
+
+
 def libraries(corner):
-    cells = kit() / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{CELL_CORNERS[corner]}.lib"
+    # The cells' Liberty is the flow platform's copy (revision 0.1.3), which
+    # the flow built the design with and sign-off times it with. The kit's own
+    # copy under libs.ref is revision 0.1.4, whose cells read about 4% slower
+    # at the slow corner; timing the flat design on it judged a different
+    # library from the one each level was signed off on. Both levels' SRAM
+    # views are the same file in either place.
+    cells = platform() / f"sg13g2_stdcell_{CELL_CORNERS[corner]}.lib"
     srams = [kit() / "sg13g2_sram" / "lib" / f"{name}_{SRAM_CORNERS[corner]}.lib" for name in SRAMS]
     for path in [cells] + srams:
         if not path.is_file():
@@ -72,7 +82,9 @@ class Level:
 
 
 def signoff_level(name):
-    folder = ROOT / "build" / "signoff" / name
+    # PRX_SIGNOFF_PRX_TOP (or _PRX_PART) names another sign-off output folder,
+    # such as an ECO round's extraction run.
+    folder = Path(os.environ.get(f"PRX_SIGNOFF_{name.upper()}", ROOT / "build" / "signoff" / name)).resolve()
     netlist = folder / "layout" / "final.v"
     spefs = {}
     for corner in CORNERS:
@@ -80,7 +92,7 @@ def signoff_level(name):
         if found:
             spefs[corner] = found[0]
     if netlist.is_file() and len(spefs) == len(CORNERS):
-        return Level(name, netlist, spefs, f"sign-off's final netlist and extracted SPEF under {folder.relative_to(ROOT)}")
+        return Level(name, netlist, spefs, f"sign-off's final netlist and extracted SPEF under {folder}")
     return None
 
 
