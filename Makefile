@@ -7,7 +7,7 @@ include flow/flow.mk
 include tests/checks.mk
 include tests/targets.mk
 
-.PHONY: help test ci model-test bench mutants early signoff layout handoff
+.PHONY: help test ci model-test bench mutants early signoff layout part-layout top-layout handoff
 
 help:
 	@echo "make test      model tests, bench and mutants on RTL (what CI runs first)"
@@ -52,43 +52,111 @@ ci: mutants ci-place early ci-checks model-test
 # LAYOUT AND SIGN-OFF
 # The partition's two repair rounds and its ECO follow the route in the
 # order of runs 007 and 009. The top is built on the partition's views, and
-# its repair round and five ECO rounds follow in the order of run 014.
-layout:
+# its repair round is followed by ECO rounds for as long as sign-off's timing
+# report calls for them (flow/top_eco_loop.sh).
+layout: part-layout top-layout
+
+part-layout:
 	$(MAKE) part-final
 	$(MAKE) part-repair
 	$(MAKE) part-repair
 	$(MAKE) part-eco
+
+top-layout:
 	$(MAKE) top-route
 	$(MAKE) top-final
 	$(MAKE) top-repair
-	$(MAKE) top-eco
-	$(MAKE) top-eco
-	$(MAKE) top-eco
-	$(MAKE) top-eco
-	$(MAKE) top-eco
+	$(MAKE) top-eco-loop
 
-# Every step runs even when one before it fails, and the target fails at the end.
-signoff: layout
+# The partition's sign-off runs beside the top's layout, on four cores, and
+# the top's sign-off after both, since it reads the partition's report. Every
+# step runs even when one before it fails, and the target fails at the end.
+# SIGNOFF_FLAGS=--record writes the figures of a changed design to
+# runs/signoff.csv in place of comparing them.
+SIGNOFF_FLAGS ?=
+
+signoff:
+	$(MAKE) part-layout
 	status=0; \
-	$(SIGNOFF) run signoff/prx_part.toml || status=1; \
-	$(SIGNOFF) run signoff/prx_top.toml || status=1; \
+	mkdir -p build; \
+	( $(SIGNOFF) run signoff/prx_part.toml -j 4 $(SIGNOFF_FLAGS) > build/signoff_prx_part.log 2>&1 ) & part=$$!; \
+	$(MAKE) top-layout || status=1; \
+	wait $$part || status=1; \
+	tail -n 40 build/signoff_prx_part.log; \
+	$(SIGNOFF) run signoff/prx_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks own-checks || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
-# The netlists are the ones sign-off writes from the final layout, so a whole
-# sign-off run must come first, and the SPEF is the flow's extraction of the
-# final layout. The top's timing views are written one corner a session, as
-# the partition's are.
-HANDOFF = build/handoff
+# The views come from a whole sign-off run of each level: sign-off's final
+# netlists and extraction, the flow's GDS, and the partition's abstract and
+# timing views that the top was built and signed off on. The top's own views
+# and every SDC are written in our own sessions (flow/handoff/), two at a
+# time. HANDOFF_RUN names the run in the manifest.
+HANDOFF ?= build/handoff
+HANDOFF_RUN ?= unnamed
+HANDOFF_JOBS ?= 2
+HANDOFF_PART_SIGNOFF ?= build/signoff/prx_part
+HANDOFF_TOP_SIGNOFF ?= build/signoff/prx_top
+HANDOFF_PART_RESULTS ?= $(PART_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+
+.PHONY: handoff-views handoff-check handoff-check-bad handoff-figures
 
 handoff:
-	mkdir -p $(HANDOFF)
-	$(foreach corner,typ slow fast,$(TOP_FLOW) CORNERS=$(corner) ABSTRACT_SOURCE=6_final do-generate_abstract &&) true
-	$(foreach level,prx_part prx_top,\
-	  cp $(FLOW_BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/6_final.gds $(HANDOFF)/$(level).gds && \
-	  cp $(FLOW_BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/$(level).lef $(HANDOFF)/$(level).lef && \
-	  cp $(FLOW_BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/$(level)_*.lib $(HANDOFF)/ && \
-	  cp build/signoff/$(level)/layout/final.v $(HANDOFF)/$(level).v && \
-	  cp $(FLOW_BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/6_final.spef $(HANDOFF)/$(level).spef && \
-	  cp constraints/$(level).sdc constraints/$(level).func.sdc constraints/$(level).shift.sdc constraints/$(level).mbist.sdc $(HANDOFF)/ &&) true
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-views:
+	python3 flow/handoff/build.py --out $(HANDOFF) --run "$(HANDOFF_RUN)" --jobs $(HANDOFF_JOBS) \
+	  --part-signoff $(HANDOFF_PART_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
+	  --part-results $(HANDOFF_PART_RESULTS) --top-results $(HANDOFF_TOP_RESULTS)
+
+# Each SDC is read with its level's netlist, SPEF and Liberty alone, in an
+# empty folder, and its slack must equal sign-off's for that mode and corner.
+handoff-check:
+	python3 flow/handoff/check.py $(HANDOFF) --jobs $(HANDOFF_JOBS) \
+	  --report prx_part=$(HANDOFF_PART_SIGNOFF)/report.json --report prx_top=$(HANDOFF_TOP_SIGNOFF)/report.json
+
+# The partition's func SDC at the slow corner without its clock, with a
+# file sourced, and with a comment naming the repository must each fail.
+HANDOFF_BAD = build/handoff_bad
+HANDOFF_BAD_SDC = $(HANDOFF)/prx_part.func.slow.sdc
+
+handoff-check-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/no_clock $(HANDOFF_BAD)/sourced $(HANDOFF_BAD)/repository
+	grep -v "^create_clock" $(HANDOFF_BAD_SDC) > $(HANDOFF_BAD)/no_clock/prx_part.func.slow.sdc
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_BAD_SDC); } > $(HANDOFF_BAD)/sourced/prx_part.func.slow.sdc
+	{ echo "# read from $(PRX_ROOT)/constraints/prx_part.func.sdc"; cat $(HANDOFF_BAD_SDC); } > $(HANDOFF_BAD)/repository/prx_part.func.slow.sdc
+	@python3 flow/handoff/check.py $(HANDOFF) $(foreach fault,no_clock sourced repository,--sdc $(HANDOFF_BAD)/$(fault)/prx_part.func.slow.sdc) \
+	  > $(HANDOFF_BAD)/check.log; \
+	  status=$$?; cat $(HANDOFF_BAD)/check.log; \
+	  test $$status -ne 0 || { echo "handoff-check-bad: the check passed bad SDCs"; exit 1; }; \
+	  grep -q "^FAIL .*no_clock/prx_part.func.slow.sdc: .*unconstrained endpoints" $(HANDOFF_BAD)/check.log || { echo "handoff-check-bad: the missing clock was not reported"; exit 1; }; \
+	  grep -q "^FAIL .*sourced/prx_part.func.slow.sdc: .*sources a file" $(HANDOFF_BAD)/check.log || { echo "handoff-check-bad: the sourced file was not reported"; exit 1; }; \
+	  grep -q "^FAIL .*repository/prx_part.func.slow.sdc: .*names the repository" $(HANDOFF_BAD)/check.log || { echo "handoff-check-bad: the repository path was not reported"; exit 1; }; \
+	  grep -q "^handoff_check: 0 passed, 3 failed$$" $(HANDOFF_BAD)/check.log || { echo "handoff-check-bad: no closing line"; exit 1; }; \
+	  echo "handoff-check-bad: failed as expected"
+
+# The generated tables of doc/integration.rst, from a hand-off and the
+# sign-off run it came from
+handoff-figures:
+	python3 flow/handoff/figures.py --handoff $(HANDOFF) --run "$(HANDOFF_RUN)" \
+	  --part-signoff $(HANDOFF_PART_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
+	  --part-results $(HANDOFF_PART_RESULTS) --top-results $(HANDOFF_TOP_RESULTS) --doc doc/integration.rst
+
+# GDS PICTURES
+# The final top with the partition's GDS merged into its four instances, and
+# the partition alone, in the kit's layer colours. PICTURE_RUN names the run.
+PYTHON_EXE ?= python3
+PICTURE_RUN ?=
+PICTURE_TOP ?= $(TOP_RESULTS)/6_final.gds
+PICTURE_PART ?= $(PART_RESULTS)/6_final.gds
+PICTURE_DIR ?= runs
+
+.PHONY: pictures
+
+pictures:
+	$(PYTHON_EXE) flow/layout_picture.py $(PICTURE_TOP) $(PICTURE_PART) $(PICTURE_DIR)/prx_top_layout$(PICTURE_RUN).png
+	$(PYTHON_EXE) flow/layout_picture.py $(PICTURE_PART) $(PICTURE_DIR)/prx_part_layout$(PICTURE_RUN).png
