@@ -44,7 +44,7 @@ First review
      - A reset of one domain alone leaves the ingress FIFO's pointers apart, so old codewords are dealt or codewords are dealt twice.
      - serious
      - Either reset clears both sides of the FIFO, the far side synchronously. A synchronized core-ready bit makes the highway side discard and count.
-     - ``test=resets``
+     - ``test=resets``, ``test=ingress`` (core and highway resets and a BIST start with the pointers at entries 9 and 15)
    * - 7
      - A write in flight when the core resets holds ``ahb_hreadyout`` low for the whole reset, and after a short ``hclk`` reset an old acknowledge completes a new transfer.
      - serious

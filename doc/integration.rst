@@ -1,40 +1,282 @@
 Integration notes
 =================
 
-These notes are for the team that places ``prx_top`` in the concentrator's chip. The port behaviour is in the interface specification (doc/interface.rst), and the outline and grid in doc/floorplan.rst.
+``prx_top`` is delivered as a hard block for the concentrator's chip. It contains the four hardened partitions (``u_part0`` to ``u_part3``, each a ``prx_part``), the two ring SRAMs and the top's own logic, and it routes signals on Metal1 to Metal5 with its supply on TopMetal1 and TopMetal2. The chip sees it through its GDS, its abstract LEF and its timing views. These notes give what the chip needs to place, feed, clock, reset and test it.
 
-Clocks
-------
+The figures come from run 015, the clean build of both levels (runs/015-clean-build.rst). The tables marked as generated are written by ``make handoff-figures`` from the hand-off folder and the sign-off outputs of the run that is handed off, so a later run replaces them with one command. The few figures in the text name their run.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUN=NAME`` fills build/handoff from the flow's results and the last whole sign-off run of each level, and then checks it. The four source folders are make variables (``HANDOFF_PART_SIGNOFF``, ``HANDOFF_TOP_SIGNOFF``, ``HANDOFF_PART_RESULTS``, ``HANDOFF_TOP_RESULTS``) whose defaults are the usual build folders. Every file is listed in MANIFEST.tsv with its level, kind, corner, mode, the run name, the commit of the build (``git rev-parse --short HEAD``, marked ``-dirty`` when tracked files were changed) and the file it was copied or written from. Without ``HANDOFF_RUN`` the run is ``unnamed``.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - port
-     - period
-     - enters at
+   * - view
+     - files
+     - source
+   * - layout
+     - ``prx_part.gds``, ``prx_top.gds``
+     - the flow's final GDS. The top's GDS already holds the partition's and the SRAMs' layouts.
+   * - abstract
+     - ``prx_part.lef``, ``prx_top.lef``
+     - the partition's abstract that the top was built on, and the top's written from sign-off's final layout
+   * - timing model
+     - ``LEVEL.CORNER.lib``
+     - the partition's views that the top was signed off with, and the top's written from its ``func`` SDC of the same corner
+   * - netlist
+     - ``prx_part.v``, ``prx_top.v``
+     - sign-off's final netlists. The top's netlist holds the partitions as ``prx_part`` instances.
+   * - parasitics
+     - ``LEVEL.CORNER.spef``
+     - sign-off's own extraction at each corner
+   * - constraints
+     - ``LEVEL.MODE.CORNER.sdc``
+     - our constraints of each mode, read on sign-off's final layout and written back (below)
+
+The corners are ``slow`` (1.08 V, 125 C, maximum RC), ``typ`` (1.20 V, 25 C) and ``fast`` (1.32 V, -40 C, minimum RC). The kit's fast SRAM view is the one it ships, at -55 C.
+
+Both timing models follow the partition's convention. They are written without a driving cell on the ports and with no source latency, so a model's arcs start at its pins and count the block's own clock tree through its clock tree arcs. The top's model is written in ``func`` mode, so its scan inputs carry only the arcs left with ``scan_en`` at 0. Timing in ``shift`` needs the netlist, the SPEF and the ``shift`` SDC.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Our constraints read a body file from the repository and count the port budgets from the clock's mean arrival through the sign-off command's ``at_mean_arrival``, which names a reference register. The hand-off SDC must stand alone, so flow/handoff/write_sdc.tcl reads each mode's constraints on sign-off's final layout and extraction in an OpenROAD session, as sign-off reads them, and writes them back with ``write_sdc``. flow/handoff/resolve_sdc.py then turns each reference register into a number.
+
+- A port delay with a reference register counts from that register's clock arrival, the late one for ``-max`` and the early one for ``-min``. The arrival is added to an input delay and taken from an output delay, so the delay counts from the clock's edge at its port and times exactly the same paths.
+- The arrival differs at each corner, so there is one SDC for each mode and corner, nine for each level.
+- Each file begins with comment lines that give, for every clock, the mean arrival at the registers and the reference register with its early and late arrival. A budget is the delay less the late arrival for ``-max`` inputs, and the delay plus it for ``-max`` outputs.
+
+The hand-off SDC sources nothing and names no file or path. flow/handoff/check.py (``make handoff-check``) copies each SDC with its level's netlist, SPEF and Liberty into an empty folder and reads it in OpenSTA. A file fails on any of these:
+
+- a ``source``, ``read_sdc`` or other command that reads a file, an absolute path, the repository's path, or a reference pin left in it
+- a clock without its arrival line, or no clock at all
+- a driver with loads that the SPEF leaves without parasitics
+- an error or a warning while the SDC is read
+- a finding of ``check_setup`` (unclocked registers, loops, generated clocks, several clocks on one register)
+- a port without a delay, unless a ``set_max_delay`` starts from it (the core and highway resets)
+- an unconstrained endpoint. ``check_setup`` also counts an endpoint that only such a ``set_max_delay`` reaches, which in ``shift`` are the partitions' ``core_rst_n`` pins and one synchronizer stage behind ``tdm_rst_n``. The check times each such endpoint and passes it only if a path reaches it.
+- setup or hold slack that differs from sign-off's figure for that mode and corner by more than 1 ps
+- a manifest entry whose file is missing or differs, or a file that the manifest does not list
+
+On run 015's views every one of the 18 SDCs passes, and the worst setup and hold slack equals sign-off's in every mode and corner (the top's ``func`` at the slow corner +0.0274 ns and +0.2436 ns, the partition's +0.0967 ns and +0.2619 ns). The manifest names commit ``9c807b0-dirty``, since the build's clone held the figures that its sign-off runs had just recorded. ``make handoff-check-bad`` plants three faults in the partition's ``func`` SDC at the slow corner (the clock removed, a file sourced, the repository named in a comment), and the check fails on each. The last two read without error in OpenSTA and are caught by the text check alone.
+
+Pins
+----
+
+Signal pins are grouped by interface at the die's edges: AHB on the north edge, the highway on the west edge, egress on the east edge, and ``core_clk``, ``core_rst_n``, the TAP and scan on the south edge. ``ahb_htrans[0]`` is not read, since an AHB-Lite slave without bursts has no use for it, so its pin stands apart from the AHB group. The abstract blocks every layer from Metal1 to TopMetal2 over the whole die outside the pins, so no chip route may cross the block.
+
+.. generated by flow/handoff/figures.py: pins prx_top
+
+.. list-table:: Pins of ``prx_top`` from its hand-off LEF (3334.56 x 2396.52 um), run 015
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - edge
+     - layer
+     - place (um)
+   * - ``ahb_haddr[15:0]``
+     - input
+     - north
+     - Metal2
+     - x 1367.42 to 1388.74
+   * - ``ahb_hclk``
+     - input
+     - north
+     - Metal2
+     - x 1389.50 to 1389.70
+   * - ``ahb_hrdata[31:0]``
+     - output
+     - north
+     - Metal2
+     - x 1368.38 to 1454.98
+   * - ``ahb_hready``
+     - input
+     - north
+     - Metal2
+     - x 1413.50 to 1413.70
+   * - ``ahb_hreadyout``
+     - output
+     - north
+     - Metal2
+     - x 1414.46 to 1414.66
+   * - ``ahb_hresetn``
+     - input
+     - north
+     - Metal2
+     - x 1415.42 to 1415.62
+   * - ``ahb_hresp``
+     - output
+     - north
+     - Metal2
+     - x 1416.38 to 1416.58
+   * - ``ahb_hsel``
+     - input
+     - north
+     - Metal2
+     - x 1417.34 to 1417.54
+   * - ``ahb_hsize[2:0]``
+     - input
+     - north
+     - Metal2
+     - x 1418.30 to 1420.42
+   * - ``ahb_htrans[1:0]``
+     - input
+     - north
+     - Metal2
+     - x 1421.18 to 1966.66
+   * - ``ahb_hwdata[31:0]``
+     - input
+     - north
+     - Metal2
+     - x 1422.14 to 1452.10
+   * - ``ahb_hwrite``
+     - input
+     - north
+     - Metal2
+     - x 1452.86 to 1453.06
+   * - ``ahb_irq``
+     - output
+     - north
+     - Metal2
+     - x 1453.82 to 1454.02
+   * - ``egr_call[7:0]``
+     - output
+     - east
+     - Metal3
+     - y 1077.20 to 1237.00
+   * - ``egr_data[31:0]``
+     - output
+     - east
+     - Metal3
+     - y 1078.88 to 1305.04
+   * - ``egr_last``
+     - output
+     - east
+     - Metal3
+     - y 1197.32 to 1197.52
+   * - ``egr_ready``
+     - input
+     - east
+     - Metal3
+     - y 1176.32 to 1176.52
+   * - ``egr_valid``
+     - output
+     - east
+     - Metal3
+     - y 1175.48 to 1175.68
    * - ``core_clk``
-     - ``core_clk``
-     - 8.47 ns
-     - southwest corner, from the clock generator beside it
-   * - ``hclk``
-     - ``ahb_hclk``
-     - 15.15 ns
-     - north edge
+     - input
+     - south
+     - Metal2
+     - x 128.06 to 128.26
+   * - ``core_rst_n``
+     - input
+     - south
+     - Metal2
+     - x 129.02 to 129.22
+   * - ``jtag_tck``
+     - input
+     - south
+     - Metal2
+     - x 1390.46 to 1390.66
+   * - ``jtag_tdi``
+     - input
+     - south
+     - Metal2
+     - x 1378.94 to 1379.14
+   * - ``jtag_tdo``
+     - output
+     - south
+     - Metal2
+     - x 1367.42 to 1367.62
+   * - ``jtag_tms``
+     - input
+     - south
+     - Metal2
+     - x 1386.62 to 1386.82
+   * - ``jtag_trst_n``
+     - input
+     - south
+     - Metal2
+     - x 1379.90 to 1380.10
+   * - ``scan_en``
+     - input
+     - south
+     - Metal2
+     - x 1391.42 to 1391.62
+   * - ``scan_in[18:0]``
+     - input
+     - south
+     - Metal2
+     - x 1368.38 to 1966.66
+   * - ``scan_out[18:0]``
+     - output
+     - south
+     - Metal2
+     - x 1369.34 to 1959.94
+   * - ``test_mode``
+     - input
+     - south
+     - Metal2
+     - x 1392.38 to 1392.58
    * - ``tdm_clk``
-     - ``tdm_clk``
-     - 61.03 ns
-     - west edge
-   * - ``tck``
-     - ``jtag_tck``
-     - 40 ns
-     - south edge
+     - input
+     - west
+     - Metal3
+     - y 1326.68 to 1326.88
+   * - ``tdm_code[7:0]``
+     - input
+     - west
+     - Metal3
+     - y 1082.24 to 1327.72
+   * - ``tdm_mframe[4:0]``
+     - input
+     - west
+     - Metal3
+     - y 1063.76 to 1325.20
+   * - ``tdm_rst_n``
+     - input
+     - west
+     - Metal3
+     - y 1317.44 to 1317.64
+   * - ``tdm_slot[7:0]``
+     - input
+     - west
+     - Metal3
+     - y 1067.96 to 1326.04
+   * - ``tdm_valid``
+     - input
+     - west
+     - Metal3
+     - y 1208.24 to 1208.44
+   * - ``VDD``
+     - inout
+     - straps
+     - TopMetal2
+     - 47 straps east to west, 17 um wide
+   * - ``VSS``
+     - inout
+     - straps
+     - TopMetal2
+     - 48 straps east to west, 17 um wide
 
-The four clocks are asynchronous to one another, and every crossing inside the block is synchronized. In ``shift`` mode every clock runs at 25 MHz.
+.. end of generated pins prx_top
 
-Port budgets count from the mean clock arrival at the block's port registers, not from the clock port. We therefore need the packet engine's clock (egress), the fabric's clock (AHB) and the framers' clock (highway) to reach the far-end registers with the latency that our port registers see. The clock-tree record in runs/ gives that latency per clock and corner. Outputs are driven from registers beside their pins, and ``egr_ready`` enters a skid buffer beside its pin.
+Clocks and port budgets
+-----------------------
 
-.. list-table::
+``core_clk`` enters on the south edge beside the southwest corner, where the clock generator sits. Our trunk carries it along the south and west margins to the spine and east along the spine, with a tap at each partition's clock pin and at the top's own clusters. In run 015 our flat clock check (``make clock-tree``) finds at most 4.395 ns of insertion from the ``core_clk`` pin at the slow corner, at a register of ``u_part3``, against the limit of 5.1 ns, and 0.372 ns of skew.
+
+The port budgets count from each clock's mean arrival at our registers, not from the clock pin. The chip must therefore clock the far end of each interface at the same arrival.
+
+- The packet engine's egress registers must see ``core_clk`` at the top's mean arrival in the table below (3.88 ns at the slow corner in run 015). Any difference comes out of the 3.8 ns that it has outside.
+- The AHB fabric's registers must see ``ahb_hclk`` at the top's mean arrival of ``hclk``, and the span framers' highway registers ``tdm_clk`` at that of ``tdm_clk``.
+- The TAP and scan ports are budgeted at 40% of their clock's period against the same arrivals.
+
+.. list-table:: Port budgets outside the block
    :header-rows: 1
 
    * - interface
@@ -53,28 +295,513 @@ Port budgets count from the mean clock arrival at the block's port registers, no
      - ``core_clk``
      - 3.8 ns
      - 3.8 ns
-   * - test (``jtag_``, ``scan_``)
-     - their clock
+   * - TAP (``jtag_``)
+     - ``tck``
+     - 16 ns
+     - 16 ns
+   * - scan chains 0 to 16, ``test_mode``, ``scan_en``
+     - ``core_clk``
+     - 40% of the period
+     - 40% of the period
+   * - scan chain 17
+     - ``hclk``
+     - 40% of the period
+     - 40% of the period
+   * - scan chain 18
+     - ``tdm_clk``
      - 40% of the period
      - 40% of the period
 
-Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load.
+The minimum delays are 0 everywhere. Every input is timed with an ``sg13g2_buf_4`` driver and every output with a 20 fF load. Egress outputs come straight from registers beside their pins, and ``egr_ready`` enters a skid buffer beside its pin. ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is taken outside on the next rising edge.
+
+.. generated by flow/handoff/figures.py: clock arrival
+
+.. list-table:: Mean clock arrival at the registers in ns, func mode, sign-off run 015
+   :header-rows: 1
+
+   * - level
+     - clock
+     - slow
+     - typical
+     - fast
+   * - ``prx_part``
+     - ``core_clk`` (``core_clk``)
+     - 2.278
+     - 1.454
+     - 0.998
+   * - ``prx_top``
+     - ``core_clk`` (``core_clk``)
+     - 3.883
+     - 2.447
+     - 1.668
+   * - ``prx_top``
+     - ``hclk`` (``ahb_hclk``)
+     - 1.503
+     - 0.963
+     - 0.656
+   * - ``prx_top``
+     - ``tdm_clk`` (``tdm_clk``)
+     - 1.019
+     - 0.650
+     - 0.435
+   * - ``prx_top``
+     - ``tck`` (``jtag_tck``)
+     - 1.323
+     - 0.908
+     - 0.656
+
+.. end of generated clock arrival
+
+The four clocks are asynchronous to one another, and every crossing inside the block is synchronized and bounded by ``set_max_delay`` of one core period. In ``shift`` every clock runs at 25 MHz. The core and highway resets are bounded the same way instead of being given an input delay.
+
+Supply
+------
+
+The block has one supply, VDD and VSS at 1.2 V nominal. TopMetal2 straps run east to west across the whole die, and they are the top's supply pins. Sign-off feeds each net at ten points on TopMetal2, five on the outermost strap of the net that lies wholly over the north row of partitions and five on that over the south row, and holds them at the nominal supply. The chip's core ring must feed the straps at these points. A feed elsewhere changes the drop inside the block and must be analysed again.
+
+Sign-off's power analysis writes each resistor's current of the grid but no current per source, so flow/handoff/figures.py adds up, for each point, the currents of the resistors that cross the edge of its square. The points of a net add up to the workload's whole current, which checks the sum.
+
+.. generated by flow/handoff/figures.py: supply points
+
+.. list-table:: Supply points and their current at the workload's power (55.4 mW at 1.2 V), sign-off run 015
+   :header-rows: 1
+
+   * - net
+     - edge
+     - layer
+     - centre x, y (um)
+     - current (mA)
+     - at 1.25 times (mA)
+   * - ``VDD``
+     - north
+     - TopMetal2
+     - 357.46, 2307.76
+     - 4.54
+     - 5.68
+   * - ``VDD``
+     - north
+     - TopMetal2
+     - 1012.37, 2307.76
+     - 4.75
+     - 5.94
+   * - ``VDD``
+     - north
+     - TopMetal2
+     - 1667.28, 2307.76
+     - 4.91
+     - 6.14
+   * - ``VDD``
+     - north
+     - TopMetal2
+     - 2322.19, 2307.76
+     - 4.65
+     - 5.81
+   * - ``VDD``
+     - north
+     - TopMetal2
+     - 2977.10, 2307.76
+     - 4.49
+     - 5.61
+   * - ``VDD``
+     - south
+     - TopMetal2
+     - 357.46, 39.76
+     - 4.42
+     - 5.52
+   * - ``VDD``
+     - south
+     - TopMetal2
+     - 1012.37, 39.76
+     - 4.55
+     - 5.69
+   * - ``VDD``
+     - south
+     - TopMetal2
+     - 1667.28, 39.76
+     - 4.59
+     - 5.74
+   * - ``VDD``
+     - south
+     - TopMetal2
+     - 2322.19, 39.76
+     - 5.05
+     - 6.31
+   * - ``VDD``
+     - south
+     - TopMetal2
+     - 2977.10, 39.76
+     - 4.20
+     - 5.25
+   * - ``VSS``
+     - north
+     - TopMetal2
+     - 357.46, 2332.96
+     - 4.81
+     - 6.01
+   * - ``VSS``
+     - north
+     - TopMetal2
+     - 1012.37, 2332.96
+     - 3.77
+     - 4.71
+   * - ``VSS``
+     - north
+     - TopMetal2
+     - 1667.28, 2332.96
+     - 6.06
+     - 7.57
+   * - ``VSS``
+     - north
+     - TopMetal2
+     - 2322.19, 2332.96
+     - 3.73
+     - 4.67
+   * - ``VSS``
+     - north
+     - TopMetal2
+     - 2977.10, 2332.96
+     - 4.74
+     - 5.92
+   * - ``VSS``
+     - south
+     - TopMetal2
+     - 357.46, 64.96
+     - 4.80
+     - 6.01
+   * - ``VSS``
+     - south
+     - TopMetal2
+     - 1012.37, 64.96
+     - 3.76
+     - 4.70
+   * - ``VSS``
+     - south
+     - TopMetal2
+     - 1667.28, 64.96
+     - 6.04
+     - 7.55
+   * - ``VSS``
+     - south
+     - TopMetal2
+     - 2322.19, 64.96
+     - 3.72
+     - 4.65
+   * - ``VSS``
+     - south
+     - TopMetal2
+     - 2977.10, 64.96
+     - 4.72
+     - 5.90
+
+The currents of each net add up to VDD 46.15 mA, VSS 46.15 mA.
+
+.. end of generated supply points
+
+The power is that of the power-virus workload (``test=workload``). In run 015 sign-off finds a static drop of 0.237% at the top and 0.040% inside the partition at that power, against the levels' shares of 1.0% and 0.6%. Our own sum of both levels (``make ir-sum``) gives 0.297% at 1.25 times the power, against 2%. These drops are taken from the feed points, so the chip's ring, bumps and package add their own.
 
 Resets
 ------
 
-Each domain's reset is active low and asserted asynchronously. The core and highway resets are released inside the block through two-stage synchronizers. The AHB reset must be released in step with ``ahb_hclk``, as AHB-Lite requires, and the TAP reset with ``jtag_tms`` high, because the block takes both directly and times their release against their clocks. The clock must run while its reset is released. In ``test_mode`` the synchronizers are bypassed.
+Each clock domain has its own active-low reset, asserted asynchronously. Each reset alone and its effect on the other domains are specified in the interface specification (Resets).
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-Supply comes from the chip's core ring through five VDD and five VSS taps on TopMetal2 along each of the north and south edges. Their coordinates are written beside the top's results (power_sources.txt) and in doc/floorplan.rst. The static drop limit of 2% per rail at 1.25 times the power-virus power is split into 0.6% inside a partition and 1.0% at the top, as doc/plan.rst derives, so the core ring must hold the taps at the nominal supply.
+   * - reset
+     - clock
+     - release
+     - the chip must
+   * - ``core_rst_n``
+     - ``core_clk``
+     - through a two-stage synchronizer
+     - keep ``core_clk`` running while it releases the reset
+   * - ``tdm_rst_n``
+     - ``tdm_clk``
+     - through a two-stage synchronizer
+     - keep ``tdm_clk`` running while it releases the reset
+   * - ``ahb_hresetn``
+     - ``hclk``
+     - taken directly, timed as an AHB input (6.8 ns)
+     - release it in step with ``ahb_hclk``, as AHB-Lite requires
+   * - ``jtag_trst_n``
+     - ``tck``
+     - taken directly, timed as a TAP input
+     - release it with ``jtag_tms`` high, as IEEE 1149.1 requires
 
-Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry power at the top, and inside the partitions the grid uses Metal5 and TopMetal1.
+- After ``core_rst_n`` the partitions sweep their stores before core-ready rises. Until then the highway side discards codewords and an AHB transfer that needs the core ends with ERROR.
+- No port accepts a transfer while the logic behind it is in reset. ``egr_valid`` is low during a core reset.
+- In ``test_mode`` the reset synchronizers are bypassed, so every reset comes straight from its port.
 
-Test
-----
+Test access
+-----------
 
-- ``test_mode`` and ``scan_en`` are 0 in functional use.
-- Scan uses 19 chains on ``scan_in[18:0]`` and ``scan_out[18:0]``. Chains 0 to 15 are the partitions' (chain ``4P + c`` is chain ``c`` of partition ``P``), 16 the top's ``core_clk`` flops, 17 its ``hclk`` flops and 18 its ``tdm_clk`` flops. The chain order is written beside each level's results (scan_chains.txt).
-- The TAP's flops are on no chain. Memory BIST of all 18 SRAMs is started from the TAP (instruction ``MBIST_CTRL``) or over AHB, and its result read back through ``MBIST_STATUS``.
+``test_mode`` and ``scan_en`` must be held at 0 in functional use and during memory BIST. In scan shift both are 1 and every clock runs at 25 MHz. The chains are muxed-scan flops, and ``scan_en`` opens every clock gate.
+
+There are 19 chains on ``scan_in[18:0]`` and ``scan_out[18:0]``. Chain ``4P + c`` for P from 0 to 3 is chain ``c`` of partition ``P``, wired through the top. Chain 16 holds the top's own ``core_clk`` flops, 17 its ``hclk`` flops and 18 its ``tdm_clk`` flops. The TAP's flops are on no chain. The order of every chain is written beside each level's results (scan_chains.txt), one line a flop, and our shift simulation (``make scan``) runs every chain.
+
+.. generated by flow/handoff/figures.py: scan chains
+
+.. list-table:: Scan chains of each level, run 015
+   :header-rows: 1
+
+   * - level
+     - chain
+     - clock
+     - flops
+   * - ``prx_part``
+     - 0
+     - ``core_clk``
+     - 666
+   * - ``prx_part``
+     - 1
+     - ``core_clk``
+     - 666
+   * - ``prx_part``
+     - 2
+     - ``core_clk``
+     - 666
+   * - ``prx_part``
+     - 3
+     - ``core_clk``
+     - 666
+   * - ``prx_top``
+     - 16
+     - ``core_clk``
+     - 2,551
+   * - ``prx_top``
+     - 17
+     - ``ahb_hclk``
+     - 148
+   * - ``prx_top``
+     - 18
+     - ``tdm_clk``
+     - 516
+
+.. end of generated scan chains
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and it runs memory BIST of all 18 SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - 0001, selected after reset
+     - 32 bits, 0x1A550001
+   * - ``MBIST_CTRL``
+     - 1000
+     - 1 bit. Update-DR with 1 starts a BIST run.
+   * - ``MBIST_STATUS``
+     - 1001
+     - 19 bits captured: [0] done, [18:1] the fail bits
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1 bit
+
+Fail bit ``4P + i`` belongs to SRAM ``i`` of partition ``P`` (delay line, coefficient bank 0, coefficient bank 1, state store), bit 16 to ring 0 and bit 17 to ring 1. A run is started by shifting 1 into ``MBIST_CTRL`` and is then polled through ``MBIST_STATUS`` until done is 1. The fail bits read 0 until done has been seen. A run stops the traffic, drains it, discards highway codewords while it lasts and clears the rings and the slots' state, so every call must be enabled again afterwards. A start during a run is ignored. The same run can be started and read over AHB (``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FAIL``).
+
+Sign-off simulates every bench run on the final netlist of ``prx_top``, and two of them end with BIST. The ``bist`` run starts BIST three times: from the TAP in traffic, over AHB with a TAP reset during the run, and from the TAP with stuck bits planted in nine SRAMs (fail bits 0x1A5A5). The ``heads`` run starts it over AHB with stuck bits in the other nine (0x25A5A). After each start the bench tries a second start through the TAP, polls ``MBIST_STATUS`` through the TAP until done, and compares the fail bits there and over AHB with those expected. Both runs pass from three seeds and from all-ones power-up, and they print these lines:
+
+.. generated by flow/handoff/figures.py: bist
+
+Final netlist of ``prx_top``, sign-off run 015, ``test=bist,sram_faults=1a5a5,sram_fault_ns=260000.seed1``:
+
+.. code-block:: text
+
+         0.0 ns run bist: 303 highway entries, 78 actions, 24 egress words
+    121877.1 ns codewords since the mark: 53 passes, 115 discarded, 0 flushed, 168 sent
+    335062.8 ns run bist: 12 egress words in 10 packets, 2 optional packets sent and 6 missing, 94 AHB transfers
+   BENCH PASS
+
+Final netlist of ``prx_top``, sign-off run 015, ``test=heads,preload=preload,preload_ns=6000,sram_faults=25a5a,sram_fault_ns=135000.seed1``:
+
+.. code-block:: text
+
+         0.0 ns run heads: 133 highway entries, 162 actions, 128 egress words
+    209206.6 ns run heads: 128 egress words in 128 packets, 0 optional packets sent and 0 missing, 195 AHB transfers
+   BENCH PASS
+
+.. end of generated bist
+
+Partition abstract
+------------------
+
+The partition is hardened once and placed four times at the top, the north row at R0 (``u_part0``) and MY (``u_part1``) and the south row at MX (``u_part2``) and R180 (``u_part3``), so that every pin group faces the spine.
+
+- The top was placed, routed and signed off against ``prx_part.lef`` and the ``prx_part`` timing models, which are handed off unchanged. The top's netlist holds the partitions as instances of ``prx_part``, so hierarchical timing reads ``prx_part.CORNER.lib`` as that cell, as sign-off does.
+- The partition's model carries its internal tree as clock tree arcs, and the top balances its own registers against the middle of those arcs.
+- Flat timing reads ``prx_part.v`` and the partition's SPEF in place of the model. Because the partition's SPEF ends at its pins, its wires must be joined to the top's nets that cross the pins, as our flat timing does.
+- The partition's pins are all on Metal2 on its south edge, and its supply pins are TopMetal1 straps north to south, which the top's TopMetal2 straps cross and join through vias.
+- The chip needs none of the partition's files, since ``prx_top.gds`` already holds the partition's layout.
+
+.. generated by flow/handoff/figures.py: pins prx_part
+
+.. list-table:: Pins of ``prx_part`` from its hand-off LEF (1617.12 x 1031.94 um), run 015
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - edge
+     - layer
+     - place (um)
+   * - ``bist_done``
+     - output
+     - south
+     - Metal2
+     - x 982.46 to 982.66
+   * - ``bist_fail[3:0]``
+     - output
+     - south
+     - Metal2
+     - x 543.74 to 1077.70
+   * - ``bist_start``
+     - input
+     - south
+     - Metal2
+     - x 1031.42 to 1031.62
+   * - ``core_clk``
+     - input
+     - south
+     - Metal2
+     - x 539.90 to 540.10
+   * - ``core_rst_n``
+     - input
+     - south
+     - Metal2
+     - x 1076.54 to 1076.74
+   * - ``cw_code[7:0]``
+     - input
+     - south
+     - Metal2
+     - x 720.38 to 781.06
+   * - ``cw_mframe[4:0]``
+     - input
+     - south
+     - Metal2
+     - x 761.66 to 858.82
+   * - ``cw_ready``
+     - output
+     - south
+     - Metal2
+     - x 868.22 to 868.42
+   * - ``cw_seq[3:0]``
+     - input
+     - south
+     - Metal2
+     - x 818.30 to 854.98
+   * - ``cw_slot[5:0]``
+     - input
+     - south
+     - Metal2
+     - x 760.70 to 855.94
+   * - ``cw_valid``
+     - input
+     - south
+     - Metal2
+     - x 808.70 to 808.90
+   * - ``dec_fresh``
+     - output
+     - south
+     - Metal2
+     - x 1075.58 to 1075.78
+   * - ``dec_octet[7:0]``
+     - output
+     - south
+     - Metal2
+     - x 1008.38 to 1074.82
+   * - ``dec_ready``
+     - input
+     - south
+     - Metal2
+     - x 1030.46 to 1030.66
+   * - ``dec_seq[3:0]``
+     - output
+     - south
+     - Metal2
+     - x 939.26 to 1054.66
+   * - ``dec_slot[5:0]``
+     - output
+     - south
+     - Metal2
+     - x 941.18 to 988.42
+   * - ``dec_valid``
+     - output
+     - south
+     - Metal2
+     - x 1046.78 to 1046.98
+   * - ``reg_ack``
+     - output
+     - south
+     - Metal2
+     - x 1070.78 to 1070.98
+   * - ``reg_addr[9:0]``
+     - input
+     - south
+     - Metal2
+     - x 993.02 to 1070.02
+   * - ``reg_rdata[31:0]``
+     - output
+     - south
+     - Metal2
+     - x 1025.66 to 1064.26
+   * - ``reg_req``
+     - input
+     - south
+     - Metal2
+     - x 1024.70 to 1024.90
+   * - ``reg_wdata[31:0]``
+     - input
+     - south
+     - Metal2
+     - x 987.26 to 1023.94
+   * - ``reg_write``
+     - input
+     - south
+     - Metal2
+     - x 986.30 to 986.50
+   * - ``scan_en``
+     - input
+     - south
+     - Metal2
+     - x 540.86 to 541.06
+   * - ``scan_in[3:0]``
+     - input
+     - south
+     - Metal2
+     - x 538.94 to 1058.50
+   * - ``scan_out[3:0]``
+     - output
+     - south
+     - Metal2
+     - x 541.82 to 923.14
+   * - ``test_mode``
+     - input
+     - south
+     - Metal2
+     - x 983.42 to 983.62
+   * - ``VDD``
+     - inout
+     - straps
+     - TopMetal1
+     - 53 straps north to south, 2.2 um wide
+   * - ``VSS``
+     - inout
+     - straps
+     - TopMetal1
+     - 53 straps north to south, 2.2 um wide
+
+.. end of generated pins prx_part
+
+Not checked
+-----------
+
+- The hand-off SDC was read in OpenSTA only. No other timer has read it.
+- The top's timing model was not compared with timing on its netlist, and it is written in ``func`` mode only. In run 015 its ``core_clk`` clock tree arcs at the slow corner read 3.397 ns as the falling minimum and 1.981 ns as the falling maximum, which cannot both hold, and run 014's model showed the same (3.586 and 2.030 ns). We have not found the cause, so the clock's latency should be taken from the arrival table above, not from the model.
+- The abstracts were not checked against the GDS or against a chip floorplan, and no chip-level DRC or LVS has run with the block.
+- The BIST and bench runs on the final netlist are zero-delay simulations with the bench's own SRAM models. Timing at the netlist rests on static timing alone.
+- No scan capture mode (``test_mode`` 1, ``scan_en`` 0) is constrained or timed.
+- The drop is static, with ideal feed points. No dynamic drop or electromigration limit of the chip's ring was analysed.
+- Run 014 misses several of our own clock targets, which sign-off does not measure: the flat skew is 1.007 ns against 0.7 ns, the balance between the clock groups 0.508 ns against 0.25 ns, and SRAM clock leads up to 0.423 ns against 0.1 ns. The arrivals that the chip must match come from this tree and will move with the next run.
+- Run 014 was built before the latest changes to the RTL and the clock scripts, so its views are not those of the current commit.

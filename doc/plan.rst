@@ -206,6 +206,8 @@ The fixed latency runs from the pass's first delay-line read to its registered d
 
 We set ``LANES`` to 4. The cell counts below come from the flow's synthesis step before scan, and the latency and pass length from partition-level trial simulations against the reference model, which are not kept in the repository. Four lanes come nearest the plan's 17,000 cells. The plan's estimate was low mainly in the slicer (about 3,200 cells) and the lanes (about 2,100 each). The count stays under the specification's ceiling of 34,000.
 
+The planned size over all levels is therefore corrected from about 80,000 cells to the measured one. With ``LANES`` at its floor of 4, sign-off counts 94,703 cells over the four partitions and the top in run 014 (``all_levels_cells``), about 22,000 in each partition at synthesis and about 12,600 of the top's own logic, with scan, the clock trees and the repair buffers on top. Nothing was padded or cut to approach the earlier figure, and each level stays under its ceiling in the specification.
+
 .. list-table::
    :header-rows: 1
 
@@ -309,7 +311,14 @@ Power and IR drop
 
 The requirement is a static drop of at most 2% per rail at 1.25 times the power-virus power. Static drop is linear in current, so that is 1.6% at the workload's own power. We split it into 0.6% inside a partition and 1.0% at the top, which are the specification's limits at each level, and our own script adds the top's drop at each partition's supply pins to that partition's own drop, for each instance and rail, and scales the sum by 1.25.
 
+The drop under the power virus, for each partition instance and rail, is recorded in runs/016-power-virus-ir.rst.
+
 Supply enters through five VDD and five VSS taps on TopMetal2 along each of the north and south edges. The partitions' grid is Metal1 rails, Metal5 straps and TopMetal1 straps that are the partition's supply pins, with via stacks down to the turned coefficient banks' Metal4 stripes. The top adds TopMetal1 straps in the margins, channels and spine, TopMetal2 across the die, and Metal5 straps over the ring SRAMs.
+
+Release 1.0
+-----------
+
+Release 1.0 needs ``signoff run --release`` to pass at both levels and ``make own-checks`` to pass every item, on one build from a clean checkout. Run 015 (runs/015-clean-build.rst) is that build. The partition's release run passes, so does the top's (``SIGNOFF PASS prx_top``, 31 groups, its figures within 2% of those recorded), and ``make own-checks`` fails four items: coefficient bank 0's ``A_BIST_CLK`` leads its read registers by 0.158 ns in every partition, against the 0.1 ns share of SRAM lead. Release 1.0 is therefore not declared. The hand-off views of run 015 (``make handoff``) are the best routed databases, and the README lists every miss with its figure and cause.
 
 RTL freeze
 ----------
@@ -325,3 +334,5 @@ Changes since the freeze:
      - reason
    * - The partition's BIST engine keeps its hold until the sweep after a run is busy (rtl/part/part_bist.sv).
      - A failing test: the partition bench's ``test=part_bist`` saw ``cw_ready`` high for one cycle at the end of every March C- run, where the interface specification keeps it low during BIST and the sweep after it. In that cycle a register access could also have been granted just before the sweep cleared the state store.
+   * - The egress packer's output and skid registers load through data enables on the free-running clock, in place of the two clock gates whose enables held ``egr_ready`` (rtl/top/egress_packer.sv).
+     - A timing report: flat timing of run 014 at the slow corner in func and mbist gave -0.236 ns from the port ``egr_ready`` through a 1.5 ns ``sg13g2_nor2_1`` into the enable of the output clock gate, whose own clock arrived 1.9 ns before the mean of the port registers that the port budget counts from; sign-off's top-level timing had the same path at +0.123 ns. A clock gate's enable must settle before the gate's own, earlier clock edge, so the port's budget was shortened by the gate's place in the tree. The skid register's enable also held ``egr_ready``. The top's bench passed on the change (13 of 13 items).

@@ -21,3 +21,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 014-top-clean-route,prx_part signed off (PASS) after the BIST hold change,0.069,0.000,0.017,0,0,435652
 014-top-clean-route,prx_top signed off after its repair round and four ECO rounds (OPEN on one clock pin),0.057,0.000,0.073,0,0,399721
 014-top-clean-route,prx_top signed off after a fifth ECO round (PASS),0.057,0.000,0.079,0,0,400202
+015-clean-build,prx_part signed off (PASS) from a clean build,0.097,0.000,0.078,0,0,435672
+015-clean-build,prx_top signed off (PASS) from a clean build after its repair round and six ECO rounds,0.027,0.000,0.071,0,0,400806
