@@ -84,7 +84,7 @@ signoff:
 	wait $$part || status=1; \
 	tail -n 40 build/signoff_prx_part.log; \
 	$(SIGNOFF) run signoff/prx_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks own-checks || status=1; \
+	$(MAKE) -k checks own-checks || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
