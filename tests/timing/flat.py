@@ -41,7 +41,12 @@ def libraries(corner):
     # at the slow corner; timing the flat design on it judged a different
     # library from the one each level was signed off on. Both levels' SRAM
     # views are the same file in either place.
-    cells = platform() / f"sg13g2_stdcell_{CELL_CORNERS[corner]}.lib"
+    # PRX_FLAT_CELLS=kit times the same netlists on the kit's copy, for the
+    # record only; the checks' limits are judged on the platform's copy.
+    source = os.environ.get("PRX_FLAT_CELLS", "platform")
+    if source not in ("platform", "kit"):
+        raise CheckError(f"PRX_FLAT_CELLS is {source!r}, not platform or kit")
+    cells = (platform() if source == "platform" else kit() / "sg13g2_stdcell" / "lib") / f"sg13g2_stdcell_{CELL_CORNERS[corner]}.lib"
     srams = [kit() / "sg13g2_sram" / "lib" / f"{name}_{SRAM_CORNERS[corner]}.lib" for name in SRAMS]
     for path in [cells] + srams:
         if not path.is_file():
