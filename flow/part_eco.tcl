@@ -53,10 +53,13 @@ global_route -start_incremental
 
 # SRAM INPUT SLEW
 # The kit's SRAM views allow 0.595 ns at the slow corner. Drivers are
-# strengthened from 0.55 ns on, which leaves room for the rerouted wires.
+# strengthened from 0.45 ns on, which leaves room for the rerouted wires and
+# the antenna repair. From 0.55 ns, run 017's ECO left coefficient bank 1's
+# A_BIST_ADDR[1] at 0.490 ns on a drive-1 buffer, and the ECO's reroute of
+# that net (57 to 72 fF) took it to 0.614 ns in sign-off's extraction.
 set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"]
 foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
-  if {[get_property $pin slew_max] > 0.55} {
+  if {[get_property $pin slew_max] > 0.45} {
     set driver [::driver_of $pin]
     if {$driver ne "" && [::strengthen $driver]} {
       incr resized
