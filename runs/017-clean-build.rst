@@ -1,0 +1,123 @@
+017: clean build with the partition's BIST clock joined
+========================================================
+
+Run 015 signed off both levels from a clean build, but our own clock-tree check failed four items: coefficient bank 0 led its read registers by 0.158 ns in every partition, against the 0.1 ns share of SRAM lead. This run builds both levels again with ``make signoff SIGNOFF_FLAGS=--record``, in a fresh clone of commit ``57d3a09`` with an empty build folder, after flow/post_cts.tcl began to join each SRAM's ``A_BIST_CLK`` to its ``A_CLK`` net right after the tree (doc/clocking.rst, Closure). Two faults were found during the run and fixed by restarting from the stage that each one changed; both are below, with the commits that fixed them.
+
+Coefficient bank 0's BIST clock
+-------------------------------
+
+The partition's tree step now prints what the join moved:
+
+.. code-block:: text
+
+   bist clock: u_coef0/g_wide.u_macro/A_BIST_CLK moved from u_coef0/delaynet_84_core_clk to u_coef0/delaynet_103_core_clk
+   bist clock: u_coef0/delaybuf_84_core_clk removed, no loads left
+   ...
+   bist clock: u_coef0/delaybuf_77_core_clk removed, no loads left
+   bist clock: 1 SRAM BIST clock pins joined to their A_CLK nets
+
+The tree builder had given the bank's ``A_BIST_CLK`` a chain of eight delay buffers of its own, apart from its ``A_CLK``. With the pin on ``A_CLK``'s net, the flat check of the top's first ECO round puts the bank at +0.033 ns against its readers in every partition (run 015: +0.135 ns at the same point), and the other three SRAMs of each partition between -0.024 and +0.017 ns.
+
+The partition's SRAM input slew
+-------------------------------
+
+The partition took 2 hours 12 minutes from synthesis to its views, with the CI run of the same commit beside it for its first 20 minutes. Its whole sign-off run then failed one group, three items of one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed, 1685 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_coef1/g_wide.u_macro/A_BIST_ADDR[1] 0.6143 ns (at most 0.5952)
+
+The pin's driver is a drive-1 buffer 110 um away, whose own input comes over 214 fF from another drive-1 buffer. On sign-off's extraction of the database before the ECO, the pin read 0.490 ns, under the ECO's threshold of 0.55 ns; the ECO's reroute took its net from 57 to 72 fF, and sign-off then read 0.614 ns. flow/part_eco.tcl now strengthens SRAM input drivers from 0.45 ns (commit ``5e75563``). The ECO was run again from its saved input (5_route_pre_eco.odb, with sign-off's extraction of that database, as ``make part-eco`` runs it) and resized 26 buffers where the first pass resized 12; the fill, final stage, GDS and the three views followed. The top had started from the views of the first pass, and its ECO rounds and GDS read the second; the partition's boundary was not changed by the resized buffers inside it.
+
+The partition's sign-off
+------------------------
+
+The whole sign-off run on the partition after the second ECO pass gives ``SIGNOFF PASS prx_part`` (29 groups), with nothing pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 015
+     - run 017
+   * - setup, slow corner, func and mbist
+     - +0.097 ns
+     - +0.037 ns
+   * - hold, fast corner
+     - +0.078 ns
+     - +0.081 ns
+   * - register clock-pin slew, typical corner
+     - 92 ps
+     - 100 ps
+   * - power at the workload
+     - 10.48 mW
+     - 10.30 mW
+   * - drop, workload's power
+     - 0.040%
+     - 0.040%
+   * - mutants, partition's draw, both benches
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - coverage, lines and branches
+     - 98.9%, 96.7%
+     - 98.9%, 97.0%
+
+.. image:: prx_part_layout017.png
+
+The partition alone (``make pictures``).
+
+The top
+-------
+
+The top's layout ran beside the partition's sign-off. The router reached 0 markers at its sixth iteration (8,954, 2,384, 2,028, 113, 6, 0) in 816 s, and the two antenna rounds after it routed clean again. The routed repair round changed 918 nets. The ECO loop (flow/top_eco_loop.sh, as committed at ``57d3a09``) then ran two rounds, and the third report asked for nothing.
+
+.. list-table:: Sign-off's timing run and the flat clock tree on the database that each round starts from, slow corner
+   :header-rows: 1
+
+   * - round
+     - setup (ns)
+     - hold (ns)
+     - items not passed
+     - insertion
+     - flat skew
+     - groups' balance
+     - ring SRAM 0 lead
+     - ring SRAM 1 lead
+     - coefficient bank 0 lead, each partition
+     - nets changed by the round
+   * - 1
+     - -0.006
+     - +0.078
+     - 17 (setup, clock-pin slew, slew and capacitance)
+     - 4.259 ns
+     - 0.451 ns
+     - 0.106 ns
+     - +0.132 ns
+     - +0.217 ns
+     - +0.033 ns
+     - 1,157
+   * - 2
+     - +0.007
+     - +0.035
+     - 3 (capacitance of two pins, in each mode)
+     - 4.365 ns
+     - 0.511 ns
+     - 0.211 ns
+     - +0.093 ns
+     - +0.171 ns
+     - +0.033 ns
+     - 168
+   * - 3
+     - +0.133
+     - +0.076
+     - none; not run
+     - 4.362 ns
+     - 0.384 ns
+     - 0.146 ns
+     - -0.030 ns
+     - +0.034 ns
+     - +0.033 ns
+     -
+
+The limits are 0 for slack, 5.1 ns of insertion, 0.7 ns of skew, 0.25 ns of balance and 0.1 ns of SRAM lead. The loop's clock figures take the partition from our extraction of its flow database, since the partition's sign-off ran beside it. Round 2 began with ring SRAM 1 leading its readers by 0.171 ns while sign-off asked only for two capacitance pins; had the round's clock balance not brought the lead to +0.034 ns, the loop as committed at ``57d3a09`` would have stopped on sign-off's report alone. The loop now also runs a round while the flat clock tree fails an item (commit ``e703abc``); this run did not exercise that rule.
