@@ -63,6 +63,8 @@ The whole sign-off run on the partition after the second ECO pass gives ``SIGNOF
      - 98.9%, 96.7%
      - 98.9%, 97.0%
 
+Its release run on the same databases, ``signoff run signoff/prx_part.toml --release --out build/signoff/prx_part_release``, gives ``SIGNOFF PASS prx_part`` (30 groups), with its 19 recorded figures within 2%, 26 of 30 and 16 of 20 mutants caught by the design's own bench (bars 26 and 14), and 98.9% of lines and 96.7% of branches covered by it.
+
 .. image:: prx_part_layout017.png
 
 The partition alone (``make pictures``).

@@ -4,7 +4,7 @@ Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-acce
 
 ![The final top of run 015 with the partitions' layout merged in](runs/prx_top_layout015.png)
 
-**Status: both levels signed off from a clean build.** Run 015 (runs/015-clean-build.rst) built both levels with `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder. Its whole sign-off runs give SIGNOFF PASS prx_part (29 groups) and SIGNOFF PASS prx_top (30 groups, the partition's level among them), with nothing pending, and `signoff run --release` passes at both levels on the same databases (SIGNOFF PASS prx_part, 30 groups, and SIGNOFF PASS prx_top, 31 groups, each with its figures within 2% of those recorded). **Release 1.0 is not declared**, because `make own-checks` fails four items of the clock tree: coefficient bank 0 leads its read registers by 0.158 ns in every partition (below). The hand-off of run 015 goes out as the best routed database, with that miss listed. The clone was made at commit `173ac73` and took the later commits up to `9c807b0` before the stages that they touch (the record lists them); no commit after `173ac73` changed a file that the partition's layout reads. The figures below come from run 015. RTL freeze was declared at commit `5f5ca33`; two changes followed, for a failing test and for a flat timing miss (doc/plan.rst, RTL freeze).
+**Status: run 017 in progress; the figures below are run 015's.** Run 017 (runs/017-clean-build.rst) builds both levels again from a fresh clone of commit `57d3a09`, with coefficient bank 0's `A_BIST_CLK` joined to its `A_CLK` net after the partition's tree. Its partition gives SIGNOFF PASS prx_part (29 groups) and passes `signoff run --release` (30 groups), after its ECO was run again from its saved input with the SRAM input threshold of commit `5e75563`; its top routed clean, the ECO loop ended after two rounds with the flat clock tree passing every item, and its whole sign-off run is under way. Run 015 (runs/015-clean-build.rst) built both levels with `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder. Its whole sign-off runs give SIGNOFF PASS prx_part (29 groups) and SIGNOFF PASS prx_top (30 groups, the partition's level among them), with nothing pending, and `signoff run --release` passes at both levels on the same databases (SIGNOFF PASS prx_part, 30 groups, and SIGNOFF PASS prx_top, 31 groups, each with its figures within 2% of those recorded). **Release 1.0 is not declared**, because in run 015 `make own-checks` fails four items of the clock tree: coefficient bank 0 leads its read registers by 0.158 ns in every partition (below). The hand-off of run 015 goes out as the best routed database, with that miss listed. The clone of run 015 was made at commit `173ac73` and took the later commits up to `9c807b0` before the stages that they touch (the record lists them); no commit after `173ac73` changed a file that the partition's layout reads. RTL freeze was declared at commit `5f5ca33`; two changes followed, for a failing test and for a flat timing miss (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
