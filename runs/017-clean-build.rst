@@ -123,3 +123,50 @@ The top's layout ran beside the partition's sign-off. The router reached 0 marke
      -
 
 The limits are 0 for slack, 5.1 ns of insertion, 0.7 ns of skew, 0.25 ns of balance and 0.1 ns of SRAM lead. The loop's clock figures take the partition from our extraction of its flow database, since the partition's sign-off ran beside it. Round 2 began with ring SRAM 1 leading its readers by 0.171 ns while sign-off asked only for two capacitance pins; had the round's clock balance not brought the lead to +0.034 ns, the loop as committed at ``57d3a09`` would have stopped on sign-off's report alone. The loop now also runs a round while the flat clock tree fails an item (commit ``e703abc``); this run did not exercise that rule.
+
+Sign-off
+--------
+
+The top's whole sign-off run on the database after round 2, ``signoff run signoff/prx_top.toml --record``, gives ``SIGNOFF PASS prx_top`` (30 groups, the partition's level among them), with nothing pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 015
+     - run 017
+   * - setup, slow corner, func and mbist
+     - +0.027 ns
+     - +0.133 ns
+   * - setup, shift
+     - +2.614 ns
+     - +2.786 ns
+   * - hold, fast corner
+     - +0.071 ns
+     - +0.076 ns
+   * - clock-pin slew, typical corner
+     - 96 ps
+     - 94 ps
+   * - power at the workload
+     - 55.38 mW
+     - 54.49 mW (top's clock network 10.40 mW)
+   * - drop, workload's power
+     - 0.237%
+     - 0.235%
+   * - DRC, LVS, antennas, router markers
+     - clean, 862 deck rules
+     - clean, 862 deck rules; LVS compared 73,842 instances and 20,882 nets
+   * - mutants, top's draw
+     - 27 of 30, 15 of 20
+     - 27 of 30, 15 of 20
+   * - coverage, lines and branches
+     - 96.6%, 95.3%
+     - 96.6%, 95.3%
+   * - cells, all levels
+     - 94,981
+     - 94,981
+   * - outline
+     - 7,991,340 um2
+     - 7,991,340 um2 (goal at most 8,050,000)
+
+Both levels' figures were written to runs/signoff.csv by their runs (``--record``), since the design had changed.
