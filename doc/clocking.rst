@@ -147,3 +147,5 @@ Run 014's flat figures had four causes, which we found by reading its paths and 
 The plan's split of the 0.7 ns (0.35 ns inside a partition, 0.25 ns of balance and 0.1 ns of SRAM lead) is unchanged.
 
 In run 015 (runs/015-clean-build.rst), built from a clean checkout with these changes, ``make clock-tree`` on sign-off's outputs finds 4.395 ns of insertion, 0.372 ns of flat skew, 0.274 ns of spread inside each partition, the groups' centres 0.151 ns apart, and the ring SRAMs at +0.043 and -0.041 ns against their readers. Coefficient bank 0 still leads its readers by 0.158 ns in every partition, for the reason above. The record gives the tree before each ECO round.
+
+In run 017 (runs/017-clean-build.rst), with the partition's join, ``make clock-tree`` on sign-off's outputs passes all 26 items: 4.411 ns of insertion, 0.431 ns of flat skew, 0.255 to 0.262 ns of spread inside the partitions, the groups' centres 0.190 ns apart, and every SRAM within +0.055 ns of its readers (coefficient bank 0 of ``u_part0`` the most). Within the 0.7 ns, the split of the plan holds: 0.262 of 0.35 ns inside a partition, 0.190 of 0.25 ns of balance, and 0.055 of 0.1 ns of lead.

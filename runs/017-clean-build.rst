@@ -170,3 +170,74 @@ The top's whole sign-off run on the database after round 2, ``signoff run signof
      - 7,991,340 um2 (goal at most 8,050,000)
 
 Both levels' figures were written to runs/signoff.csv by their runs (``--record``), since the design had changed.
+
+Our own checks
+--------------
+
+``make -k checks own-checks``, run on sign-off's outputs of both levels as ``make signoff`` runs it, passes every item. Four-state passes on RTL and on both final netlists, scan shift passes through the partition's 4 chains and the top's 19, flat timing passes 18 of 18 items, the clock tree 26 of 26, the IR sum 10 of 10 (0.293% at most, at 1.25 times the power) and the outline 4 of 4.
+
+.. list-table:: Flat timing, ``make flat-timing`` on sign-off's netlists and extraction of both levels
+   :header-rows: 1
+
+   * - item
+     - run 015
+     - run 017
+   * - setup, slow corner, func and mbist
+     - +0.027 ns
+     - +0.037 ns, inside ``u_part1``'s setup multiplier (the partition's own worst path)
+   * - setup, slow corner, shift
+     - +1.343 ns
+     - +1.296 ns
+   * - hold, slow corner
+     - +0.244 ns
+     - +0.254 ns
+   * - hold, fast corner
+     - +0.071 ns
+     - +0.076 ns
+
+.. list-table:: Flat clock at the slow corner, ``make clock-tree`` on sign-off's outputs of both levels
+   :header-rows: 1
+
+   * - figure
+     - run 015
+     - run 017
+     - limit
+   * - insertion
+     - 4.395 ns
+     - 4.411 ns, at a register of ``u_part0``
+     - 5.1 ns
+   * - flat skew
+     - 0.372 ns
+     - 0.431 ns, from a packer register at 3.771 ns to ``u_part0`` at 4.201 ns
+     - 0.7 ns
+   * - spread inside each partition
+     - 0.274 ns
+     - 0.255 to 0.262 ns
+     - 0.35 ns
+   * - centres of the five groups
+     - 0.151 ns apart
+     - 0.190 ns apart (top 3.881 ns, partitions 4.056 to 4.071 ns)
+     - 0.25 ns
+   * - ring SRAMs against their readers
+     - +0.043 and -0.041 ns
+     - -0.030 and +0.034 ns
+     - 0.1 ns
+   * - coefficient bank 0 against its readers, each partition
+     - +0.158 ns, four failed items
+     - +0.055 ns at most
+     - 0.1 ns
+   * - every SRAM against its readers
+     - 14 of 18 pass
+     - +0.055 ns at most, 18 of 18 pass
+     - 0.1 ns
+
+The partition's figures here come from sign-off's extraction of the partition, so they read up to 0.02 ns above the loop's, which took our extraction of its flow database.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=017`` in the clone, after the recorded figures were committed there (``ad92be7``), passes its check, 19 of 19 items, each SDC's slack equal to sign-off's, and ``make handoff-check-bad`` fails on its three planted faults. ``make handoff-figures HANDOFF_RUN=017`` wrote the six generated tables of doc/integration.rst.
+
+.. image:: prx_top_layout017.png
+
+The top with the partitions' layout merged in (``make pictures PICTURE_RUN=017``).

@@ -23,3 +23,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 014-top-clean-route,prx_top signed off after a fifth ECO round (PASS),0.057,0.000,0.079,0,0,400202
 015-clean-build,prx_part signed off (PASS) from a clean build,0.097,0.000,0.078,0,0,435672
 015-clean-build,prx_top signed off (PASS) from a clean build after its repair round and six ECO rounds,0.027,0.000,0.071,0,0,400806
+017-clean-build,prx_part signed off (PASS) from a clean build after its ECO ran again with the 0.45 ns SRAM input threshold,0.037,0.000,0.081,0,0,435670
+017-clean-build,prx_top signed off (PASS) from a clean build after its repair round and two ECO rounds,0.133,0.000,0.076,0,0,395624
