@@ -318,7 +318,7 @@ Supply enters through five VDD and five VSS taps on TopMetal2 along each of the 
 Release 1.0
 -----------
 
-Release 1.0 needs ``signoff run --release`` to pass at both levels and ``make own-checks`` to pass every item, on one build from a clean checkout. Run 015 (runs/015-clean-build.rst) is that build. The partition's release run passes, so does the top's (``SIGNOFF PASS prx_top``, 31 groups, its figures within 2% of those recorded), and ``make own-checks`` fails four items: coefficient bank 0's ``A_BIST_CLK`` leads its read registers by 0.158 ns in every partition, against the 0.1 ns share of SRAM lead. Release 1.0 is therefore not declared. The hand-off views of run 015 (``make handoff``) are the best routed databases, and the README lists every miss with its figure and cause.
+Release 1.0 needs ``signoff run --release`` to pass at both levels and ``make own-checks`` to pass every item, on one build from a clean checkout. Run 015 (runs/015-clean-build.rst) missed it on four items of the clock tree (coefficient bank 0 led its readers by 0.158 ns in every partition). Run 017 (runs/017-clean-build.rst) is the build of release 1.0: a fresh clone of commit ``57d3a09``, whose partition ECO was run again from its saved input with the SRAM input threshold of commit ``5e75563``, and whose recorded figures are commit ``ad92be7``. Both levels give ``SIGNOFF PASS`` in their whole sign-off runs and in ``signoff run --release`` (the partition 30 groups, the top 31), and ``make own-checks`` passes every item (flat timing 18 of 18, the clock tree 26 of 26, the IR sum 10 of 10, the outline 4 of 4), with four-state and scan passing on both final netlists. **Release 1.0 is declared at commit** ``ad92be7``, and its hand-off folder (``make handoff HANDOFF_RUN=017``) names that commit in its manifest. What the release leaves open is listed in the README.
 
 RTL freeze
 ----------

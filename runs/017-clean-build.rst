@@ -171,6 +171,8 @@ The top's whole sign-off run on the database after round 2, ``signoff run signof
 
 Both levels' figures were written to runs/signoff.csv by their runs (``--record``), since the design had changed.
 
+A second run on the same databases, ``signoff run signoff/prx_top.toml --release --out build/signoff/prx_top_release``, gives ``SIGNOFF PASS prx_top`` (31 groups), with its 20 recorded figures within 2% and the mutant draws at 27 of 30 and 15 of 20 (bars 26 and 14).
+
 Our own checks
 --------------
 
@@ -241,3 +243,13 @@ Hand-off
 .. image:: prx_top_layout017.png
 
 The top with the partitions' layout merged in (``make pictures PICTURE_RUN=017``).
+
+The kit's newer cell Liberty
+----------------------------
+
+``PRX_FLAT_CELLS=kit python3 tests/timing/flat_timing.py --source auto --build build/own/flat_timing_kit`` times the same netlists and extraction on the kit's cell Liberty under libs.ref (revision 0.1.4) in place of the flow platform's (0.1.3), for the record. It fails setup in func and mbist at the slow corner, -0.296 ns (TNS -2.272 ns) at ``u_part0/u_ctrl/u_setup/multiplicand[12]``, and passes the other 16 items: shift setup +1.244 ns, hold +0.200 ns at the slow corner and +0.043 ns at the fast one. Both levels are built and signed off on 0.1.3.
+
+Release 1.0
+-----------
+
+Both levels pass ``signoff run --release`` and ``make own-checks`` passes every item on this build, so release 1.0 is declared at ``ad92be7`` (doc/plan.rst, Release 1.0).

@@ -4,7 +4,7 @@ Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-acce
 
 ![The final top of run 017 with the partitions' layout merged in](runs/prx_top_layout017.png)
 
-**Status: both levels signed off from a clean build, and every own check passes.** Run 017 (runs/017-clean-build.rst) built both levels with `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `57d3a09` with an empty build folder. During the run the partition's sign-off failed one SRAM input's slew; its ECO was run again from its saved input with the threshold of commit `5e75563`, and its sign-off after it (the record gives both). The whole sign-off runs give SIGNOFF PASS prx_part (29 groups) and SIGNOFF PASS prx_top (30 groups, the partition's level among them), with nothing pending, and their figures are recorded in runs/signoff.csv at commit `ad92be7`. `signoff run --release` passes on the partition (SIGNOFF PASS prx_part, 30 groups); the top's release run (`signoff run signoff/prx_top.toml --release`) is under way. `make own-checks` passes every item: flat timing 18 of 18, the clock tree 26 of 26, the summed IR drop 10 of 10 and the outline 4 of 4, and four-state and scan pass on both final netlists. Release 1.0 waits for the top's release run (doc/plan.rst, Release 1.0). The figures below come from run 017 and commit `ad92be7`. RTL freeze was declared at commit `5f5ca33`; two changes followed, for a failing test and for a flat timing miss (doc/plan.rst, RTL freeze).
+**Status: release 1.0 — both levels signed off from a clean build, both release runs pass, and every own check passes.** Run 017 (runs/017-clean-build.rst) built both levels with `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `57d3a09` with an empty build folder. During the run the partition's sign-off failed one SRAM input's slew; its ECO was run again from its saved input with the threshold of commit `5e75563`, and its sign-off after it (the record gives both). The whole sign-off runs give SIGNOFF PASS prx_part (29 groups) and SIGNOFF PASS prx_top (30 groups, the partition's level among them), with nothing pending, and their figures are recorded in runs/signoff.csv at commit `ad92be7`. `signoff run --release` passes on the partition (SIGNOFF PASS prx_part, 30 groups); so does the top's (SIGNOFF PASS prx_top, 31 groups, its 20 recorded figures within 2%, 27 of 30 and 15 of 20 mutants caught by its own bench). `make own-checks` passes every item: flat timing 18 of 18, the clock tree 26 of 26, the summed IR drop 10 of 10 and the outline 4 of 4, and four-state and scan pass on both final netlists. **Release 1.0 is declared at commit `ad92be7`** (doc/plan.rst, Release 1.0); its hand-off folder (`make handoff HANDOFF_RUN=017`) names that commit. The figures below come from run 017 and commit `ad92be7`. RTL freeze was declared at commit `5f5ca33`; two changes followed, for a failing test and for a flat timing miss (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-acce
 | cells per partition (specification's ceiling 34,000) | plan 17,000 | 21,949 cells after synthesis, `LANES` = 4 | partition sign-off |
 | partition outline, aspect at most 1.6:1, 53% start | | 1617.12 x 1031.94 um, 1.567, 52.9% | `make outline` |
 | DRC and LVS | clean | partition clean; top clean (862 deck rules, LVS, antennas) | sign-off |
-| mutants, design's own bench (release bar) | 26 of 30, 14 of 20 | partition 26 of 30 and 16 of 20 (release run); top 27 of 30 and 15 of 20 (recorded run) | sign-off `--release` |
+| mutants, design's own bench (release bar) | 26 of 30, 14 of 20 | partition 26 of 30 and 16 of 20 (release run); top 27 of 30 and 15 of 20 (recorded and release runs) | sign-off `--release` |
 | line and branch coverage | 90% | partition 98.9% and 96.7% (own bench); top 96.6% and 95.3% | sign-off |
 
 Sign-off's own `clock_skew_ns` figure for the top reads 0.758 ns. It is not a bar of the configuration, and our clock-tree check, which takes every sink's arrival on the flat design, is the one that the table gives. runs/signoff.csv holds the figures that the run recorded.
@@ -41,7 +41,7 @@ Closed:
 - Bit-exact reference model (model/prx_model.py) with its self-test and pytest cases.
 - RTL of both levels. The top's bench passes all ten runs on RTL and on both final netlists. Its runs take resets and a BIST start through the ingress FIFO with its pointers at entries 9 and 15, set bit 10 of `PASSES` under short frames, and follow every call's octet count around the workload, so that the top's bench alone catches 26 of 30 of the partition's mutant draw, the release bar. The FIFO never holds more than one codeword within the specification, which doc/verification.rst derives.
 - Constraints for `func`, `shift` and `mbist` at both levels, and the flow with our own floorplan, macro and pin placement, power grid, scan, clock trunk and balance, repair and ECO scripts. Each SRAM's `A_BIST_CLK` joins its `A_CLK` net after the tree at both levels. The top's ECO rounds run while sign-off's timing report or the flat clock tree calls for them (two in run 017), and measure the flat clock tree each round.
-- Both levels: SIGNOFF PASS from a clean build (run 017), and the partition's release run passes.
+- Both levels: SIGNOFF PASS from a clean build (run 017), and both levels' release runs pass. Release 1.0 at commit `ad92be7`.
 - Our own checks on run 017, each seen to fail on a planted fault: flat timing 18 of 18 in every mode and corner, the clock tree 26 of 26 (insertion, skew, the groups' balance, each partition's spread, all 18 SRAMs' leads), the summed IR drop 10 of 10, the outline 4 of 4, four-state on RTL and both final netlists, and scan shift through 4 + 19 chains.
 - The power-virus IR record (runs/016-power-virus-ir.rst), per instance and rail, with drop maps of both levels from run 017.
 - The hand-off folder (`make handoff HANDOFF_RUN=017`): GDS, LEF, Liberty per corner, netlists, SPEF per corner and a stand-alone SDC per mode and corner for both levels, with a manifest that names run 017 and commit `ad92be7`, each SDC read alone in sta and its slack compared with sign-off's (19 of 19 items), and the three planted faults of `make handoff-check-bad` fail.
@@ -49,7 +49,7 @@ Closed:
 Open:
 
 - Run 017 is not one uninterrupted `make signoff`. Its partition's ECO was run again by hand from its saved input after the fix of commit `5e75563`, then the partition's and the top's sign-off runs and the own checks were started by hand in the order that `make signoff` runs them. The top was placed, routed and repaired on the views of the partition's first ECO pass, and its ECO rounds, GDS and sign-off read the second. The ECO loop's rule that a failing flat clock tree also calls for a round (commit `e703abc`) came after the loop had run and was not exercised. A build of the final commit from a clean checkout has not run; it would run the same stages with the same scripts at pinned thread counts, and `make signoff` compares its figures with runs/signoff.csv within sign-off's 2%.
-- Our flat timing reads the flow platform's cell Liberty (revision 0.1.3), the one the flow and sign-off use. On the kit's newer copy under libs.ref (revision 0.1.4) the cells read about 4% slower at the slow corner, and run 014's worst partition path read -0.254 ns there. `PRX_FLAT_CELLS=kit make flat-timing` times the netlists on 0.1.4; it has not been run on run 017.
+- Our flat timing reads the flow platform's cell Liberty (revision 0.1.3), the one the flow and sign-off use. On the kit's newer copy under libs.ref (revision 0.1.4) the cells read about 4% slower at the slow corner, and run 014's worst partition path read -0.254 ns there. `PRX_FLAT_CELLS=kit` times the same netlists on 0.1.4: on run 017 it fails setup in func and mbist at the slow corner by 0.296 ns (TNS -2.272 ns), at the partition's setup multiplier in `u_part0`, and passes the other 16 items (hold +0.043 ns at the fast corner). The design is signed off on 0.1.3, the library the flow and the sign-off command read; a move to 0.1.4 would need that path shortened first.
 - The top's timing model written for the hand-off has `core_clk` clock tree arcs at the slow corner whose minimum exceeds their maximum (run 017: 3.719 ns rising minimum against 1.937 ns maximum; run 015 showed the same on the falling arcs), which cannot both be right. The cause is not known, and doc/integration.rst tells the integrator to take the latency from its arrival table instead.
 - The bench sets bit 10 of `PASSES` in partition 2 only, and does not start BIST at every cycle of a pass. Its check on core-ready's timing leans on the two-stage `hclk` synchronizer and the register behind `STATUS`, which the specification does not state. The ingress FIFO never holds more than one codeword within the specification, so the runs at 9 and 15 entries take resets and a BIST start with the pointers there rather than a full FIFO (doc/verification.rst).
 - The power-virus record's method and peak analysis were worked out on run 014; its last section holds run 017's generated tables and maps. The partition's power and drop on the activity of `u_part1` to `u_part3` come from derived copies of its configuration in build/, since `[vars]` cannot choose the instance; the drop is static at the typical corner, without dynamic drop.
