@@ -53,7 +53,6 @@ Open:
 - The top's timing model written for the hand-off has `core_clk` clock tree arcs at the slow corner whose minimum exceeds their maximum (run 017: 3.719 ns rising minimum against 1.937 ns maximum; run 015 showed the same on the falling arcs), which cannot both be right. The cause is not known, and doc/integration.rst tells the integrator to take the latency from its arrival table instead.
 - The bench sets bit 10 of `PASSES` in partition 2 only, and does not start BIST at every cycle of a pass. Its check on core-ready's timing leans on the two-stage `hclk` synchronizer and the register behind `STATUS`, which the specification does not state. The ingress FIFO never holds more than one codeword within the specification, so the runs at 9 and 15 entries take resets and a BIST start with the pointers there rather than a full FIFO (doc/verification.rst).
 - The power-virus record's method and peak analysis were worked out on run 014; its last section holds run 017's generated tables and maps. The partition's power and drop on the activity of `u_part1` to `u_part3` come from derived copies of its configuration in build/, since `[vars]` cannot choose the instance; the drop is static at the typical corner, without dynamic drop.
-- doc/integration.rst's generated tables still come from run 015.
 
 ## Tools
 
