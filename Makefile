@@ -119,24 +119,30 @@ handoff-check:
 	  --report prx_part=$(HANDOFF_PART_SIGNOFF)/report.json --report prx_top=$(HANDOFF_TOP_SIGNOFF)/report.json
 
 # The partition's func SDC at the slow corner without its clock, with a
-# file sourced, and with a comment naming the repository must each fail.
+# file sourced, and with a comment naming the repository must each fail, and
+# so must the top's slow timing model with its clock tree bounds swapped.
 HANDOFF_BAD = build/handoff_bad
 HANDOFF_BAD_SDC = $(HANDOFF)/prx_part.func.slow.sdc
+HANDOFF_BAD_LIB = $(HANDOFF)/prx_top.slow.lib
 
 handoff-check-bad:
 	rm -rf $(HANDOFF_BAD)
-	mkdir -p $(HANDOFF_BAD)/no_clock $(HANDOFF_BAD)/sourced $(HANDOFF_BAD)/repository
+	mkdir -p $(HANDOFF_BAD)/no_clock $(HANDOFF_BAD)/sourced $(HANDOFF_BAD)/repository $(HANDOFF_BAD)/clock_tree
 	grep -v "^create_clock" $(HANDOFF_BAD_SDC) > $(HANDOFF_BAD)/no_clock/prx_part.func.slow.sdc
 	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_BAD_SDC); } > $(HANDOFF_BAD)/sourced/prx_part.func.slow.sdc
 	{ echo "# read from $(PRX_ROOT)/constraints/prx_part.func.sdc"; cat $(HANDOFF_BAD_SDC); } > $(HANDOFF_BAD)/repository/prx_part.func.slow.sdc
+	sed -e 's/max_clock_tree_path/swapped_clock_tree_path/; s/min_clock_tree_path/max_clock_tree_path/; s/swapped_clock_tree_path/min_clock_tree_path/' \
+	  $(HANDOFF_BAD_LIB) > $(HANDOFF_BAD)/clock_tree/prx_top.slow.lib
 	@python3 flow/handoff/check.py $(HANDOFF) $(foreach fault,no_clock sourced repository,--sdc $(HANDOFF_BAD)/$(fault)/prx_part.func.slow.sdc) \
+	  --lib $(HANDOFF_BAD)/clock_tree/prx_top.slow.lib \
 	  > $(HANDOFF_BAD)/check.log; \
 	  status=$$?; cat $(HANDOFF_BAD)/check.log; \
 	  test $$status -ne 0 || { echo "handoff-check-bad: the check passed bad SDCs"; exit 1; }; \
 	  grep -q "^FAIL .*no_clock/prx_part.func.slow.sdc: .*unconstrained endpoints" $(HANDOFF_BAD)/check.log || { echo "handoff-check-bad: the missing clock was not reported"; exit 1; }; \
 	  grep -q "^FAIL .*sourced/prx_part.func.slow.sdc: .*sources a file" $(HANDOFF_BAD)/check.log || { echo "handoff-check-bad: the sourced file was not reported"; exit 1; }; \
 	  grep -q "^FAIL .*repository/prx_part.func.slow.sdc: .*names the repository" $(HANDOFF_BAD)/check.log || { echo "handoff-check-bad: the repository path was not reported"; exit 1; }; \
-	  grep -q "^handoff_check: 0 passed, 3 failed$$" $(HANDOFF_BAD)/check.log || { echo "handoff-check-bad: no closing line"; exit 1; }; \
+	  grep -q "^FAIL .*clock_tree/prx_top.slow.lib: .*above max" $(HANDOFF_BAD)/check.log || { echo "handoff-check-bad: the swapped clock tree bounds were not reported"; exit 1; }; \
+	  grep -q "^handoff_check: 0 passed, 4 failed$$" $(HANDOFF_BAD)/check.log || { echo "handoff-check-bad: no closing line"; exit 1; }; \
 	  echo "handoff-check-bad: failed as expected"
 
 # The generated tables of doc/integration.rst, from a hand-off and the

@@ -10,6 +10,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+import clock_tree
 import resolve_sdc
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -161,6 +162,14 @@ def main():
             variables["VIEW_LEF"] = out.resolve() / "prx_top.lef"
         Path(variables["VIEW_WORK"]).mkdir()
         openroad(HERE / "top_views.tcl", variables, work / f"views_{corner}.log")
+        # The clock tree arcs with the partitions' own latency counted in
+        # (clock_tree.py).
+        reports = {path.name.split(".", 1)[1].rsplit(".", 1)[0]: path
+                   for path in Path(variables["VIEW_WORK"]).glob("latency.*.rpt")}
+        for pin, sense, kind, table, old, new in clock_tree.rewrite(variables["VIEW_LIB"], reports):
+            if abs(new - old) > clock_tree.TOLERANCE:
+                print(f"handoff: prx_top.{corner}.lib {pin} {sense} {kind}_clock_tree_path {table} "
+                      f"{old:.5f} -> {new:.5f} ns", flush=True)
         return corner
 
     if not failures:

@@ -14,6 +14,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import build
+import clock_tree
 
 HERE = Path(__file__).resolve().parent
 PVT = {pvt: corner for corner, (pvt, _) in build.CORNERS.items()}
@@ -198,6 +199,8 @@ def main():
     parser.add_argument("folder", type=Path, help="the hand-off folder")
     parser.add_argument("--sdc", type=Path, action="append", default=[],
                         help="check this SDC, named LEVEL.MODE.CORNER.sdc, against the folder's views instead")
+    parser.add_argument("--lib", type=Path, action="append", default=[],
+                        help="check this timing model's clock tree arcs instead")
     parser.add_argument("--report", action="append", default=[], help="LEVEL=sign-off's report.json, to compare slack")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
@@ -214,10 +217,12 @@ def main():
 
     passed = failed = 0
     jobs = []
-    if args.sdc:
+    libs = []
+    if args.sdc or args.lib:
         for sdc in args.sdc:
             level, mode, corner = (sdc.name.split(".") + ["", "", ""])[:3]
             jobs.append((sdc, level, mode, corner))
+        libs = list(args.lib)
     else:
         rows, problems = read_manifest(args.folder)
         if problems:
@@ -229,10 +234,36 @@ def main():
         for row in rows:
             if row.get("kind") == "sdc" and row.get("corner") in PVT:
                 jobs.append((args.folder / row["file"], row["level"], row["mode"], PVT[row["corner"]]))
+            if row.get("kind") == "liberty":
+                libs.append(args.folder / row["file"])
+        expected_libs = len(build.LEVELS) * len(build.CORNERS)
+        if len(libs) != expected_libs:
+            print(f"FAIL liberty count: {len(libs)} in the manifest, {expected_libs} expected")
+            failed += 1
         expected = len(build.LEVELS) * len(build.MODES) * len(build.CORNERS)
         if len(jobs) != expected:
             print(f"FAIL sdc count: {len(jobs)} in the manifest, {expected} expected")
             failed += 1
+
+    # Each timing model's clock tree arcs: both bounds for every clock pin,
+    # edge and sense, the minimum at most the maximum.
+    for lib in libs:
+        name = lib if args.lib else lib.name
+        try:
+            wrong, values = clock_tree.problems(lib)
+        except (OSError, ValueError) as error:
+            wrong, values = [str(error)], {}
+        if not values and not wrong:
+            wrong = ["no clock tree arcs"]
+        if wrong:
+            print(f"FAIL {name}: {'; '.join(wrong)}")
+            failed += 1
+        else:
+            spans = ", ".join(f"{pin} {bounds['min']:.3f} to {bounds['max']:.3f} ns"
+                              for (pin, sense, table), bounds in sorted(values.items())
+                              if sense == "positive_unate" and table == "cell_rise")
+            print(f"PASS {name}: clock tree arcs, rising: {spans}")
+            passed += 1
 
     named = []
     for sdc, level, mode, corner in jobs:

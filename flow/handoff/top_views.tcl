@@ -31,6 +31,26 @@ set_propagated_clock [all_clocks]
 # The model counts any source latency into its arcs.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name prx_top -cell_name prx_top $::env(VIEW_LIB)
+
+# CLOCK LATENCY
+# The model's clock tree arcs take, for each clock and edge, the sink with the
+# earliest or latest latency counted into a partition's own clock tree, but
+# write only the network delay up to that sink's pin (the search code's
+# MakeTimingModel::makeClkTreePaths against ClkLatency::findClkDelays). A
+# partition's internal latency is thus left out of the maximum. The latency
+# of each clock, with internal latency and under the model's own conditions
+# (no derating), goes to a report from which build.py writes the arcs.
+unset_timing_derate
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    error "clock [get_name $clock] has [llength $sources] sources"
+  }
+  set port [get_full_name [lindex $sources 0]]
+  sta::redirect_file_begin $::env(VIEW_WORK)/latency.$port.rpt
+  report_clock_latency -clock $clock -include_internal_latency -digits 5
+  sta::redirect_file_end
+}
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
