@@ -39,6 +39,8 @@ The corners are ``slow`` (1.08 V, 125 C, maximum RC), ``typ`` (1.20 V, 25 C) and
 
 Both timing models follow the partition's convention. They are written without a driving cell on the ports and with no source latency, so a model's arcs start at its pins and count the block's own clock tree through its clock tree arcs. The top's model is written in ``func`` mode, so its scan inputs carry only the arcs left with ``scan_en`` at 0. Timing in ``shift`` needs the netlist, the SPEF and the ``shift`` SDC.
 
+The clock tree arcs of the top's model are rewritten after OpenROAD writes it. ``write_timing_model`` picks each clock's earliest and latest sink by its latency with a macro's own clock tree arcs counted in, but writes only the network delay up to that sink's pin (in the OpenSTA search code, ``MakeTimingModel::makeClkTreePaths`` takes the delay that ``ClkLatency::findClkDelays`` stores beside the latency it compared). The latest ``core_clk`` sinks are registers inside a partition, so the maximum arc lacked the partition's own tree: on run 017's slow view it read 1.937 ns rising under a minimum of 3.719 ns, the network delay to ``u_part0/core_clk`` without the partition's 2.150 ns. flow/handoff/top_views.tcl therefore writes ``report_clock_latency -include_internal_latency`` for each clock under the model's own conditions (no derating, no source latency), and flow/handoff/clock_tree.py puts each reported latency into its arc, after checking that the value written was the report's network latency for the same edge. On run 017's views the slow model's ``core_clk`` arcs become 3.719 to 4.087 ns rising and 3.341 to 4.262 ns falling; the other clocks end at registers of the top and keep their values.
+
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -59,8 +61,9 @@ The hand-off SDC sources nothing and names no file or path. flow/handoff/check.p
 - an unconstrained endpoint. ``check_setup`` also counts an endpoint that only such a ``set_max_delay`` reaches, which in ``shift`` are the partitions' ``core_rst_n`` pins and one synchronizer stage behind ``tdm_rst_n``. The check times each such endpoint and passes it only if a path reaches it.
 - setup or hold slack that differs from sign-off's figure for that mode and corner by more than 1 ps
 - a manifest entry whose file is missing or differs, or a file that the manifest does not list
+- a timing model (all six) with a clock tree arc whose minimum exceeds its maximum, or with one bound missing
 
-On run 017's views every one of the 18 SDCs passes, and the worst setup and hold slack equals sign-off's in every mode and corner (the top's ``func`` at the slow corner +0.1326 ns and +0.2536 ns, the partition's +0.0367 ns and +0.2640 ns). The manifest names commit ``ad92be7``, the commit that holds the figures that run 017's sign-off runs recorded. ``make handoff-check-bad`` plants three faults in the partition's ``func`` SDC at the slow corner (the clock removed, a file sourced, the repository named in a comment), and the check fails on each. The last two read without error in OpenSTA and are caught by the text check alone.
+On run 017's views every one of the 18 SDCs passes, and the worst setup and hold slack equals sign-off's in every mode and corner (the top's ``func`` at the slow corner +0.1326 ns and +0.2536 ns, the partition's +0.0367 ns and +0.2640 ns). The manifest names commit ``ad92be7``, the commit that holds the figures that run 017's sign-off runs recorded. The same views written again at commit ``d1fc3d5``, with the clock tree arcs rewritten, pass all 25 items (the manifest, the six models' clock tree arcs and the 18 SDCs, with the same slack). ``make handoff-check-bad`` plants three faults in the partition's ``func`` SDC at the slow corner (the clock removed, a file sourced, the repository named in a comment) and one in the top's slow model (the bounds of every clock tree arc swapped), and the check fails on each. The SDC's last two faults read without error in OpenSTA and are caught by the text check alone.
 
 Pins
 ----
@@ -798,7 +801,7 @@ Not checked
 -----------
 
 - The hand-off SDC was read in OpenSTA only. No other timer has read it.
-- The top's timing model was not compared with timing on its netlist, and it is written in ``func`` mode only. In run 017 its ``core_clk`` clock tree arcs at the slow corner read 3.719 ns as the rising minimum and 1.937 ns as the rising maximum (3.341 and 2.001 ns falling), which cannot both hold, and the models of runs 014 and 015 showed the same (falling 3.586 and 2.030 ns, 3.397 and 1.981 ns). We have not found the cause, so the clock's latency should be taken from the arrival table above, not from the model.
+- The top's timing model was not compared with timing on its netlist, and it is written in ``func`` mode only. Its clock tree arcs are rewritten from the clock latency report (above); the hand-off folder of run 017 that release 1.0 names was written before that change and its ``core_clk`` maximum arcs lack the partitions' own tree (slow corner: 1.937 ns rising maximum against a 3.719 ns minimum).
 - The abstracts were not checked against the GDS or against a chip floorplan, and no chip-level DRC or LVS has run with the block.
 - The BIST and bench runs on the final netlist are zero-delay simulations with the bench's own SRAM models. Timing at the netlist rests on static timing alone.
 - No scan capture mode (``test_mode`` 1, ``scan_en`` 0) is constrained or timed.
