@@ -50,7 +50,7 @@ Open:
 
 - Run 017 is not one uninterrupted `make signoff`. Its partition's ECO was run again by hand from its saved input after the fix of commit `5e75563`, then the partition's and the top's sign-off runs and the own checks were started by hand in the order that `make signoff` runs them. The top was placed, routed and repaired on the views of the partition's first ECO pass, and its ECO rounds, GDS and sign-off read the second. The ECO loop's rule that a failing flat clock tree also calls for a round (commit `e703abc`) came after the loop had run and was not exercised. A build of the final commit from a clean checkout has not run; it would run the same stages with the same scripts at pinned thread counts, and `make signoff` compares its figures with runs/signoff.csv within sign-off's 2%.
 - Our flat timing reads the flow platform's cell Liberty (revision 0.1.3), the one the flow and sign-off use. On the kit's newer copy under libs.ref (revision 0.1.4) the cells read about 4% slower at the slow corner, and run 014's worst partition path read -0.254 ns there. `PRX_FLAT_CELLS=kit` times the same netlists on 0.1.4: on run 017 it fails setup in func and mbist at the slow corner by 0.296 ns (TNS -2.272 ns), at the partition's setup multiplier in `u_part0`, and passes the other 16 items (hold +0.043 ns at the fast corner). The design is signed off on 0.1.3, the library the flow and the sign-off command read; a move to 0.1.4 would need that path shortened first.
-- The top's timing model written for the hand-off has `core_clk` clock tree arcs at the slow corner whose minimum exceeds their maximum (run 017: 3.719 ns rising minimum against 1.937 ns maximum; run 015 showed the same on the falling arcs), which cannot both be right. The cause is not known, and doc/integration.rst tells the integrator to take the latency from its arrival table instead.
+- The hand-off folder of release 1.0 (run 017, commit `ad92be7`) holds top timing models whose `core_clk` maximum clock tree arcs lack the partitions' own tree (slow corner: 1.937 ns rising maximum under a 3.719 ns minimum). The cause is OpenROAD's `write_timing_model`, which picks the latest sink with a macro's internal latency counted in but writes only the delay to the macro's pin; since commit `d1fc3d5` the arcs are rewritten from the clock latency report and `make handoff-check` checks every model's arcs (25 of 25 items on run 017's views written again; doc/integration.rst). A hand-off folder with the corrected models that names a release has not been written.
 - The bench sets bit 10 of `PASSES` in partition 2 only, and does not start BIST at every cycle of a pass. Its check on core-ready's timing leans on the two-stage `hclk` synchronizer and the register behind `STATUS`, which the specification does not state. The ingress FIFO never holds more than one codeword within the specification, so the runs at 9 and 15 entries take resets and a BIST start with the pointers there rather than a full FIFO (doc/verification.rst).
 - The power-virus record's method and peak analysis were worked out on run 014; its last section holds run 017's generated tables and maps. The partition's power and drop on the activity of `u_part1` to `u_part3` come from derived copies of its configuration in build/, since `[vars]` cannot choose the instance; the drop is static at the typical corner, without dynamic drop.
 
