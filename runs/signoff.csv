@@ -21,16 +21,16 @@ prx_top,bench_pass_cycles,39
 prx_top,bench_traffic_end_ns,155859
 prx_top,bench_traffic_start_ns,10691
 prx_top,bench_workload_cycles,19072
-prx_top,cell_area_um2,395624
+prx_top,cell_area_um2,399631
 prx_top,core_area_um2,7.90434e+06
 prx_top,die_area_um2,7.99134e+06
-prx_top,excepted_endpoints,2504
+prx_top,excepted_endpoints,2492
 prx_top,exceptions,6
-prx_top,hold_slack_ns,0.075948
+prx_top,hold_slack_ns,0.068225
 prx_top,max_delays_ns,8.47
 prx_top,period_ns,8.47
-prx_top,power_mw,54.488
-prx_top,setup_slack_ns,0.132568
+prx_top,power_mw,54.5833
+prx_top,setup_slack_ns,0.165152
 prx_top,synth_cells,12891
-prx_top,timed_endpoints,24911
-prx_top,wire_length_um,1.77287e+06
+prx_top,timed_endpoints,24905
+prx_top,wire_length_um,1.79022e+06
