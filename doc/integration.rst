@@ -3,7 +3,7 @@ Integration notes
 
 ``prx_top`` is delivered as a hard block for the concentrator's chip. It contains the four hardened partitions (``u_part0`` to ``u_part3``, each a ``prx_part``), the two ring SRAMs and the top's own logic, and it routes signals on Metal1 to Metal5 with its supply on TopMetal1 and TopMetal2. The chip sees it through its GDS, its abstract LEF and its timing views. These notes give what the chip needs to place, feed, clock, reset and test it.
 
-The figures come from run 017, the clean build of both levels (runs/017-clean-build.rst). The tables marked as generated are written by ``make handoff-figures`` from the hand-off folder and the sign-off outputs of the run that is handed off, so a later run replaces them with one command. The few figures in the text name their run.
+The figures come from run 018, one uninterrupted ``make signoff`` of both levels from a clean checkout (runs/018-clean-build.rst), whose top figures were then recorded. The tables marked as generated are written by ``make handoff-figures`` from the hand-off folder and the sign-off outputs of the run that is handed off, so a later run replaces them with one command. The few figures in the text name their run.
 
 Hand-off views
 --------------
@@ -39,7 +39,7 @@ The corners are ``slow`` (1.08 V, 125 C, maximum RC), ``typ`` (1.20 V, 25 C) and
 
 Both timing models follow the partition's convention. They are written without a driving cell on the ports and with no source latency, so a model's arcs start at its pins and count the block's own clock tree through its clock tree arcs. The top's model is written in ``func`` mode, so its scan inputs carry only the arcs left with ``scan_en`` at 0. Timing in ``shift`` needs the netlist, the SPEF and the ``shift`` SDC.
 
-The clock tree arcs of the top's model are rewritten after OpenROAD writes it. ``write_timing_model`` picks each clock's earliest and latest sink by its latency with a macro's own clock tree arcs counted in, but writes only the network delay up to that sink's pin (in the OpenSTA search code, ``MakeTimingModel::makeClkTreePaths`` takes the delay that ``ClkLatency::findClkDelays`` stores beside the latency it compared). The latest ``core_clk`` sinks are registers inside a partition, so the maximum arc lacked the partition's own tree: on run 017's slow view it read 1.937 ns rising under a minimum of 3.719 ns, the network delay to ``u_part0/core_clk`` without the partition's 2.150 ns. flow/handoff/top_views.tcl therefore writes ``report_clock_latency -include_internal_latency`` for each clock under the model's own conditions (no derating, no source latency), and flow/handoff/clock_tree.py puts each reported latency into its arc, after checking that the value written was the report's network latency for the same edge. On run 017's views the slow model's ``core_clk`` arcs become 3.719 to 4.087 ns rising and 3.341 to 4.262 ns falling; the other clocks end at registers of the top and keep their values.
+The clock tree arcs of the top's model are rewritten after OpenROAD writes it. ``write_timing_model`` picks each clock's earliest and latest sink by its latency with a macro's own clock tree arcs counted in, but writes only the network delay up to that sink's pin (in the OpenSTA search code, ``MakeTimingModel::makeClkTreePaths`` takes the delay that ``ClkLatency::findClkDelays`` stores beside the latency it compared). The latest ``core_clk`` sinks are registers inside a partition, so the maximum arc lacked the partition's own tree: on run 017's slow view it read 1.937 ns rising under a minimum of 3.719 ns, the network delay to ``u_part0/core_clk`` without the partition's 2.150 ns. flow/handoff/top_views.tcl therefore writes ``report_clock_latency -include_internal_latency`` for each clock under the model's own conditions (no derating, no source latency), and flow/handoff/clock_tree.py puts each reported latency into its arc, after checking that the value written was the report's network latency for the same edge. On run 017's views the slow model's ``core_clk`` arcs become 3.719 to 4.087 ns rising and 3.341 to 4.262 ns falling, and on run 018's 3.791 to 4.206 ns rising and 3.403 to 4.352 ns falling (the written maximum was 2.056 and 2.090 ns); the other clocks end at registers of the top and keep their values.
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,7 +63,7 @@ The hand-off SDC sources nothing and names no file or path. flow/handoff/check.p
 - a manifest entry whose file is missing or differs, or a file that the manifest does not list
 - a timing model (all six) with a clock tree arc whose minimum exceeds its maximum, or with one bound missing
 
-On run 017's views every one of the 18 SDCs passes, and the worst setup and hold slack equals sign-off's in every mode and corner (the top's ``func`` at the slow corner +0.1326 ns and +0.2536 ns, the partition's +0.0367 ns and +0.2640 ns). The manifest names commit ``ad92be7``, the commit that holds the figures that run 017's sign-off runs recorded. The same views written again at commit ``d1fc3d5``, with the clock tree arcs rewritten, pass all 25 items (the manifest, the six models' clock tree arcs and the 18 SDCs, with the same slack). ``make handoff-check-bad`` plants three faults in the partition's ``func`` SDC at the slow corner (the clock removed, a file sourced, the repository named in a comment) and one in the top's slow model (the bounds of every clock tree arc swapped), and the check fails on each. The SDC's last two faults read without error in OpenSTA and are caught by the text check alone.
+On run 018's views (``make handoff HANDOFF_RUN=018``) all 25 items pass: the manifest, the six models' clock tree arcs, and the 18 SDCs, whose worst setup and hold slack equals sign-off's in every mode and corner (the top's ``func`` at the slow corner +0.1652 ns and +0.2638 ns, the partition's +0.0367 ns and +0.2640 ns). The manifest names commit ``f68c017``, the commit that holds the figures that run 018's top recorded. Release 1.0's folder, from run 017 at commit ``ad92be7``, passed the 19 items that the check then had; run 017's views written again at commit ``d1fc3d5``, with the clock tree arcs rewritten, pass all 25. ``make handoff-check-bad`` plants three faults in the partition's ``func`` SDC at the slow corner (the clock removed, a file sourced, the repository named in a comment) and one in the top's slow model (the bounds of every clock tree arc swapped), and the check fails on each. The SDC's last two faults read without error in OpenSTA and are caught by the text check alone.
 
 Pins
 ----
@@ -275,7 +275,7 @@ Clocks and port budgets
 
 The port budgets count from each clock's mean arrival at our registers, not from the clock pin. The chip must therefore clock the far end of each interface at the same arrival.
 
-- The packet engine's egress registers must see ``core_clk`` at the top's mean arrival in the table below (3.90 ns at the slow corner in run 017). Any difference comes out of the 3.8 ns that it has outside.
+- The packet engine's egress registers must see ``core_clk`` at the top's mean arrival in the table below (4.00 ns at the slow corner in run 018). Any difference comes out of the 3.8 ns that it has outside.
 - The AHB fabric's registers must see ``ahb_hclk`` at the top's mean arrival of ``hclk``, and the span framers' highway registers ``tdm_clk`` at that of ``tdm_clk``.
 - The TAP and scan ports are budgeted at 40% of their clock's period against the same arrivals.
 
@@ -500,7 +500,7 @@ The currents of each net add up to VDD 45.49 mA, VSS 45.49 mA.
 
 .. end of generated supply points
 
-The power is that of the power-virus workload (``test=workload``). In run 017 sign-off finds a static drop of 0.235% at the top and 0.040% inside the partition at that power, against the levels' shares of 1.0% and 0.6%. Our own sum of both levels (``make ir-sum``) gives 0.293% at 1.25 times the power, against 2%. These drops are taken from the feed points, so the chip's ring, bumps and package add their own.
+The power is that of the power-virus workload (``test=workload``). In run 018 sign-off finds a static drop of 0.234% at the top and 0.040% inside the partition at that power, against the levels' shares of 1.0% and 0.6%. Our own sum of both levels (``make ir-sum``) gives 0.293% at 1.25 times the power, against 2%. These drops are taken from the feed points, so the chip's ring, bumps and package add their own.
 
 Resets
 ------
@@ -801,10 +801,9 @@ Not checked
 -----------
 
 - The hand-off SDC was read in OpenSTA only. No other timer has read it.
-- The top's timing model was not compared with timing on its netlist, and it is written in ``func`` mode only. Its clock tree arcs are rewritten from the clock latency report (above); the hand-off folder of run 017 that release 1.0 names was written before that change and its ``core_clk`` maximum arcs lack the partitions' own tree (slow corner: 1.937 ns rising maximum against a 3.719 ns minimum).
+- The top's timing model was not compared with timing on its netlist, and it is written in ``func`` mode only. Its clock tree arcs are rewritten from the clock latency report (above); the hand-off folder of run 017 that release 1.0 names was written before that change, and its ``core_clk`` maximum arcs lack the partitions' own tree (slow corner: 1.937 ns rising maximum against a 3.719 ns minimum).
 - The abstracts were not checked against the GDS or against a chip floorplan, and no chip-level DRC or LVS has run with the block.
 - The BIST and bench runs on the final netlist are zero-delay simulations with the bench's own SRAM models. Timing at the netlist rests on static timing alone.
 - No scan capture mode (``test_mode`` 1, ``scan_en`` 0) is constrained or timed.
 - The drop is static, with ideal feed points. No dynamic drop or electromigration limit of the chip's ring was analysed.
-- Run 014 misses several of our own clock targets, which sign-off does not measure: the flat skew is 1.007 ns against 0.7 ns, the balance between the clock groups 0.508 ns against 0.25 ns, and SRAM clock leads up to 0.423 ns against 0.1 ns. The arrivals that the chip must match come from this tree and will move with the next run.
-- Run 014 was built before the latest changes to the RTL and the clock scripts, so its views are not those of the current commit.
+- The clock arrivals that the chip must match come from run 018's tree. Our clock targets, which sign-off does not measure, pass on it (flat skew 0.489 ns against 0.7 ns, the groups' balance 0.226 ns against 0.25 ns, SRAM leads at most +0.055 ns against 0.1 ns); a later run moves them.
