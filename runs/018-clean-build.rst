@@ -175,3 +175,18 @@ Our own checks
      - 2%
 
 The groups' balance, 0.226 ns against its 0.25 ns share, has the least room of the clock figures. The partition's figures here come from sign-off's extraction of the partition, so they read up to 0.02 ns above the loop's.
+
+Recording the top's figures
+---------------------------
+
+Run 018's databases are the first that the committed flow builds without a hand step, so their figures replace run 017's in the record. ``signoff run signoff/prx_top.toml --record --out build/signoff/prx_top_record -j 4`` on the same databases, started after ``make signoff`` had ended its top sign-off run, gives ``SIGNOFF PASS prx_top`` (30 groups, the record not applicable since it writes) in 44 minutes, and wrote 18 figures to runs/signoff.csv, 9 of them changed (commit ``f68c017``): setup +0.1652 ns, hold +0.0682 ns, 54.58 mW, 399,631 um2 of cells, 1,790,220 um of wire, 24,905 timed and 2,492 excepted endpoints. The partition's figures were not written again, since its run gave run 017's to the last digit.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=018 HANDOFF_TOP_SIGNOFF=build/signoff/prx_top_record`` in the clone, after the recorded figures were committed there, writes 36 files with a manifest that names run 018 and commit ``f68c017``, and its check passes 25 of 25 items: the manifest, the clock tree arcs of the six timing models, and the 18 SDCs, each read alone with slack equal to sign-off's. The top's models are the first with their clock tree arcs rewritten from the clock latency report (doc/integration.rst); at the slow corner ``core_clk`` reads 3.791 to 4.206 ns rising where the writer had put 2.056 ns as the maximum. ``make handoff-check-bad`` fails on its four planted faults, and ``make handoff-figures HANDOFF_RUN=018`` wrote the six generated tables of doc/integration.rst.
+
+The kit's newer cell Liberty
+----------------------------
+
+``PRX_FLAT_CELLS=kit python3 tests/timing/flat_timing.py --source auto --build build/own/flat_timing_kit`` on run 018's netlists and extraction, for the record, fails setup in func and mbist at the slow corner, -0.296 ns (TNS -2.218 ns) at ``u_part2/u_ctrl/u_setup/multiplicand[12]``, and passes the other 16 items (shift setup +1.683 ns; hold +0.223 ns at the slow corner and +0.043 ns at the fast one). Both levels are built and signed off on the flow platform's 0.1.3.
