@@ -320,6 +320,11 @@ Release 1.0
 
 Release 1.0 needs ``signoff run --release`` to pass at both levels and ``make own-checks`` to pass every item, on one build from a clean checkout. Run 015 (runs/015-clean-build.rst) missed it on four items of the clock tree (coefficient bank 0 led its readers by 0.158 ns in every partition). Run 017 (runs/017-clean-build.rst) is the build of release 1.0: a fresh clone of commit ``57d3a09``, whose partition ECO was run again from its saved input with the SRAM input threshold of commit ``5e75563``, and whose recorded figures are commit ``ad92be7``. Both levels give ``SIGNOFF PASS`` in their whole sign-off runs and in ``signoff run --release`` (the partition 30 groups, the top 31), and ``make own-checks`` passes every item (flat timing 18 of 18, the clock tree 26 of 26, the IR sum 10 of 10, the outline 4 of 4), with four-state and scan passing on both final netlists. **Release 1.0 is declared at commit** ``ad92be7``, and its hand-off folder (``make handoff HANDOFF_RUN=017``) names that commit in its manifest. What the release leaves open is listed in the README.
 
+Release 1.1
+-----------
+
+Release 1.1 holds release 1.0's bar on a build that no hand step touched. Run 018 (runs/018-clean-build.rst) is one uninterrupted ``make signoff`` in a fresh clone of commit ``f56fac5``. Its partition gives ``SIGNOFF PASS`` with every figure equal to run 017's, and ``signoff run --release`` passes on it (30 groups). Its top passes every group but the record, where ``excepted_endpoints`` read 2,492 against run 017's 2,504, a figure that sign-off holds exactly; run 017's top had been built on the partition's first ECO views. ``signoff run --record`` on the same databases gives ``SIGNOFF PASS prx_top`` (30 groups) and recorded the top's figures at commit ``f68c017``, after which ``signoff run --release`` on them gives ``SIGNOFF PASS prx_top`` (31 groups). ``make own-checks`` passes every item on run 018 (flat timing 18 of 18, the clock tree 26 of 26, the IR sum 10 of 10, the outline 4 of 4), with four-state and scan passing on both final netlists. **Release 1.1 is declared at commit** ``f68c017``, and its hand-off folder (``make handoff HANDOFF_RUN=018``) names that commit in its manifest and carries the top's timing models with their clock tree arcs corrected (doc/integration.rst). What the release leaves open is listed in the README.
+
 RTL freeze
 ----------
 
