@@ -71,6 +71,7 @@ module prx_part_tb;
   string test_name;
   int    error_count;
   bit    reset_seen;   // outputs are judged only from the first reset on
+  bit    quiet;        // no line for each BIST run and ready edge
   event  never;
 
   // An error of the kind that leaves the rest of the run meaningful is
@@ -186,6 +187,7 @@ module prx_part_tb;
   } decision_t;
 
   decision_t decisions [$];
+  longint    decision_edges [$];
   int        ready_mode;      // 0 always high, 1 random with short gaps, 2 low for 96 of every 128 cycles
   bit        ready_last;      // dec_ready of the cycle before
   bit        ready_before;    // dec_ready two cycles before
@@ -203,6 +205,7 @@ module prx_part_tb;
       if (!ready_before) fail("dec_valid two cycles after a cycle with dec_ready low");
       if (valid_last) fail("dec_valid in two cycles in a row");
       decisions.push_back('{slot: dec_slot, seq: dec_seq, octet: dec_octet, fresh: dec_fresh});
+      decision_edges.push_back(edge_count);
     end
     valid_last = dec_valid;
     ready_before = ready_last;
@@ -345,23 +348,31 @@ module prx_part_tb;
       fail($sformatf("cw_ready rose at edge %0d after %s, before edge %0d", edge_count - start_edge, after,
                      bound));
     end
-    $display("%t cw_ready rose at edge %0d after %s", $realtime, edge_count - start_edge, after);
+    if (!quiet) $display("%t cw_ready rose at edge %0d after %s", $realtime, edge_count - start_edge, after);
   endtask
 
   // BIST
   // bist_start goes out in one cycle, and the check of that cycle and the next
   // two runs at their falling edges.
-  task automatic run_bist(bit done_before);
-    longint start_edge;
-    logic [3:0] fail_before;
-    int waited;
+  longint done_edge;
+  int     decisions_at_done;
 
+  task automatic run_bist(bit done_before);
     if (bist_done !== done_before) fail($sformatf("bist_done is %b before the start", bist_done));
     @(negedge core_clk);
     bist_start = 1'b1;
-    start_edge = edge_count;
+    judge_bist(edge_count);
+  endtask
+
+  // Called at the falling edge at which bist_start rose. A codeword pulse of
+  // the same cycle ends with it.
+  task automatic judge_bist(longint start_edge);
+    logic [3:0] fail_before;
+    int waited;
+
     @(negedge core_clk);
     bist_start = 1'b0;
+    cw_valid = 1'b0;
     @(negedge core_clk);
     if (bist_done) fail("bist_done still high two cycles after bist_start");
 
@@ -382,9 +393,11 @@ module prx_part_tb;
       fail($sformatf("bist_done rose %0d edges after bist_start, before a March C- run and a sweep could end",
                      edge_count - start_edge));
     end
+    done_edge = edge_count;
+    decisions_at_done = decisions.size();
     if (bist_fail !== fail_before) fail("bist_fail changed in the cycle in which bist_done rose");
     if (bist_fail !== 4'd0) fail($sformatf("bist_fail %b on memories without faults", bist_fail));
-    $display("%t bist_done rose at edge %0d after bist_start", $realtime, edge_count - start_edge);
+    if (!quiet) $display("%t bist_done rose at edge %0d after bist_start", $realtime, edge_count - start_edge);
     wait_ready(start_edge, MARCH_CYCLES + SWEEP_CYCLES, 4 * (MARCH_CYCLES + SWEEP_CYCLES), "bist_start");
     reg_expect(REG_BIST, 32'h0000_0001);
   endtask
@@ -625,10 +638,166 @@ module prx_part_tb;
     reg_expect(REG_PASSES, 32'd9);
   endtask
 
+  // BIST SWEEP RUN
+  // BIST starts at every cycle from a pass's codeword until a few cycles after
+  // its last SRAM write, so that it meets the state read-ahead and setup, each
+  // cycle of the filter and update phases and the write-back. The second sweep
+  // queues a pass of another slot behind the first, for the back-to-back start.
+  localparam int SWEEP_MARGIN = 4;
+
+  int sweep_code_index;
+  int sweep_starts;
+
+  function automatic logic [7:0] sweep_code();
+    sweep_code_index++;
+    return plain_code(sweep_code_index);
+  endfunction
+
+  // Decision index must repeat the codeword of the given slot and frame.
+  task automatic expect_echo(int index, int slot, int seq, logic [7:0] code);
+    decision_t seen;
+    seen = decisions[index];
+    if (seen.slot != 6'(slot) || seen.seq != 4'(seq) || seen.octet != code || !seen.fresh) begin
+      fail($sformatf("decision %0d: slot %0d seq %0d octet 0x%02h fresh %b, expected slot %0d seq %0d octet 0x%02h fresh 1",
+                     index, seen.slot, seen.seq, seen.octet, seen.fresh, slot, seq, code));
+    end
+  endtask
+
+  // Edges from the last of the given codewords to its decision at the port
+  task automatic sweep_calibrate(int count, output int delay);
+    int base;
+    longint sent_edge;
+    logic [7:0] codes [2];
+
+    for (int i = 0; i < count; i++) enable_plain(40 + i);
+    base = decisions.size();
+    @(negedge core_clk);
+    while (!cw_ready) @(negedge core_clk);
+    for (int i = 0; i < count; i++) begin
+      codes[i] = sweep_code();
+      cw_valid = 1'b1;
+      cw_slot = 6'(40 + i);
+      cw_seq = 4'd0;
+      cw_mframe = 5'd0;
+      cw_code = codes[i];
+      codewords_sent++;
+      sent_edge = edge_count;
+      @(negedge core_clk);
+    end
+    cw_valid = 1'b0;
+    wait_decisions(base + count, 400);
+    for (int i = 0; i < count; i++) expect_echo(base + i, 40 + i, 0, codes[i]);
+    delay = int'(decision_edges[base + count - 1] - sent_edge);
+    repeat (PASS_LENGTH) @(negedge core_clk);
+  endtask
+
+  task automatic sweep_point(int count, int offset);
+    int slots [2];
+    logic [7:0] codes [2];
+    int base;
+
+    slots[0] = (3 + 5 * offset + 17 * count) % 64;
+    slots[1] = (slots[0] + 32) % 64;
+
+    // a first pass clears each slot, and moves the head from the swept 0 to 1
+    base = decisions.size();
+    for (int i = 0; i < count; i++) enable_plain(slots[i]);
+    for (int i = 0; i < count; i++) begin
+      codes[i] = sweep_code();
+      send_codeword(slots[i], 0, 0, codes[i]);
+    end
+    wait_decisions(base + count, 400);
+    for (int i = 0; i < count; i++) expect_echo(base + i, slots[i], 0, codes[i]);
+    repeat (PASS_LENGTH) @(negedge core_clk);
+    for (int i = 0; i < count; i++) reg_expect(state_address(slots[i], WORD_HISTORY), 32'h0000_0041);
+
+    // codewords in consecutive cycles, and the start offset cycles after the last
+    base = decisions.size();
+    @(negedge core_clk);
+    while (!cw_ready) @(negedge core_clk);
+    for (int cycle = 0; cycle < count + offset; cycle++) begin
+      if (cycle < count) begin
+        if (!cw_ready) fail("cw_ready fell between two codewords of the sweep");
+        codes[cycle] = sweep_code();
+        cw_valid = 1'b1;
+        cw_slot = 6'(slots[cycle]);
+        cw_seq = 4'd1;
+        cw_mframe = 5'd1;
+        cw_code = codes[cycle];
+        codewords_sent++;
+      end else begin
+        cw_valid = 1'b0;
+      end
+      if (cycle == count - 1 + offset) begin
+        bist_start = 1'b1;
+      end else begin
+        @(negedge core_clk);
+      end
+    end
+    judge_bist(edge_count);
+    sweep_starts++;
+
+    // Every codeword taken gets its pass, and a pass of an enabled slot sends
+    // its decision. The decisions must have left by the time bist_done rises.
+    if (decisions_at_done - base != count) begin
+      fail($sformatf("%0d decisions of %0d swept passes before bist_done rose, start %0d cycles after the codeword",
+                     decisions_at_done - base, count, offset));
+    end
+    for (int i = 0; i < count; i++) expect_echo(base + i, slots[i], 1, codes[i]);
+
+    // accounting, and every word of the swept slots cleared
+    reg_expect(REG_PASSES, 32'(codewords_sent));
+    for (int i = 0; i < count; i++) begin
+      for (int word = 0; word < 8; word++) reg_expect(state_address(slots[i], word), 32'd0);
+    end
+    if (decisions.size() != decisions_at_done) begin
+      fail($sformatf("decision for slot %0d seq %0d %0d cycles after bist_done rose",
+                     decisions[decisions_at_done].slot, decisions[decisions_at_done].seq,
+                     decision_edges[decisions_at_done] - done_edge));
+    end
+  endtask
+
+  task automatic bist_sweep_run();
+    int delay;
+    int last;
+
+    assert_reset("at power-up");
+    release_reset(20);
+    wait_ready(release_edge, READY_EDGES, READY_TIMEOUT, "the power-up reset");
+    reg_set(REG_PLEN, 32'd0);
+    ready_mode = 0;
+    quiet = 1'b1;
+    sweep_code_index = 0;
+    sweep_starts = 0;
+
+    // The last SRAM write of a pass comes PASS_LENGTH - LATENCY cycles after its
+    // decision register loads, which is before the decision reaches the port.
+    for (int count = 1; count <= 2; count++) begin
+      sweep_calibrate(count, delay);
+      last = delay + PASS_LENGTH - LATENCY + SWEEP_MARGIN;
+      for (int offset = 0; offset <= last; offset++) sweep_point(count, offset);
+      $display("%t sweep with %0d codewords a start: decision %0d edges after the last, BIST started 0 to %0d cycles after it",
+               $realtime, count, delay, last);
+    end
+    $display("%t %0d BIST starts", $realtime, sweep_starts);
+
+    // traffic again after the last run
+    enable_plain(5);
+    enable_plain(6);
+    enable_plain(7);
+    plain_traffic(2, 6);
+    reg_expect(REG_PASSES, 32'(codewords_sent));
+  endtask
+
   // WATCHDOG
+  // The sweep makes about 170 BIST runs of 52 us each.
   initial begin
-    #300_000;
-    fail("watchdog: run still going after 300 us");
+    string name;
+    real limit_us;
+    limit_us = 300.0;
+    if ($value$plusargs("test=%s", name) && name == "part_bist_sweep") limit_us = 15_000.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
   end
 
   // MAIN SEQUENCE
@@ -637,6 +806,7 @@ module prx_part_tb;
     error_count = 0;
     late_errors = 0;
     reset_seen = 1'b0;
+    quiet = 1'b0;
     core_rst_n = 1'b1;
     cw_valid = 1'b0;
     cw_code = 8'd0;
@@ -661,6 +831,7 @@ module prx_part_tb;
       "part_resets": resets_run();
       "part_traffic": traffic_run();
       "part_bist": bist_run();
+      "part_bist_sweep": bist_sweep_run();
       default: fail({"unknown run ", test_name});
     endcase
 
