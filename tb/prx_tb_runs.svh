@@ -222,23 +222,20 @@ function automatic void build_ingress();
 endfunction
 
 // RUN: PASSES
-// Short frames of slot 0 and partition 2's slots take that partition past 1,024
-// passes, so PASSES carries into bit 10.
+// Frames of slots 0 to 239 carry the slots of all four partitions, so the four
+// PASSES counters carry into bit 10 in the same traffic.
+localparam int PASSES_FRAMES = 18;
+
 function automatic void build_passes_run();
-  int slots [$];
   build_marker = 0;
   build_step(STEP_EGRESS_MODE, EGRESS_RANDOM);
   build_setup();
-  build_enable(0, 0);
-  for (int c = 2; c < 16; c += 4) build_enable(c, c);
-  for (int s = 2; s < 240; s += 4) slots.push_back(s);
+  build_enable(0, 15);
 
-  // The last frame stops at 1,025 passes, one past the carry into bit 10.
-  for (int frame = 0; frame < 18; frame++) begin
-    build_codeword(0);
-    foreach (slots[i]) begin
-      if (frame < 17 || i < 5) build_codeword(slots[i]);
-    end
+  // Seventeen whole frames give each partition 1,020 passes. Slots 0 to 19 of
+  // the last frame take each one to 1,025, one past the carry.
+  for (int frame = 0; frame < PASSES_FRAMES; frame++) begin
+    for (int slot = 0; slot < (frame < PASSES_FRAMES - 1 ? 240 : 20); slot++) build_codeword(slot);
     build_mframe = (build_mframe + 1) % 24;
   end
   build_quiet();
@@ -269,7 +266,7 @@ task automatic build_builtin(string name);
   end
 
   build_marker = 0;
-  build_act(ACT_LIMIT, 16'd0, 32'd0, name == "passes" ? 32'd900 : 32'd700);
+  build_act(ACT_LIMIT, 16'd0, 32'd0, name == "passes" ? 32'd2400 : 32'd700);
   if (name == "ingress") build_ingress();
   else build_passes_run();
 endtask
