@@ -28,7 +28,7 @@ Runs
    * - ``test=ingress``
      - Built in. A core reset, a highway reset and a BIST run, each in traffic twice, once with the ingress FIFO's pointers at entry 9 and once at entry 15, and one more core reset between the BIST runs to clear the FIFO again. Calls 0 to 7 echo their codewords, and every octet is checked. After each core reset, core-ready's first appearance at ``STATUS`` is checked against the edge derived below. After the highway resets, ``PASSES`` of every partition and the calls' octet counts are compared exactly, and each BIST run accounts for every codeword sent from before its start until after core-ready has risen again.
    * - ``test=passes``
-     - Built in. 18 short frames of slot 0 and partition 2's 60 slots (1,043 codewords, the last frame cut short) take partition 2 to 1,025 passes, one past the carry into bit 10 of ``PASSES``. ``PASSES`` of every partition and the octet counts of the echo calls among them are compared exactly.
+     - Built in. 17 frames of slots 0 to 239 and slots 0 to 19 of an 18th (4,100 codewords, 2.0 ms of highway) take every partition to 1,025 passes, one past the carry into bit 10 of ``PASSES``. ``PASSES`` of every partition and the octet counts of the 16 echo calls (calls 0 to 15, four in each partition) are compared exactly.
    * - ``test=counts``
      - The workload's traffic from the same preload, with every call's octet count read before the traffic and again after it has drained. Each count must have moved by exactly the number of octets that left for its call, which are no more than its codewords.
 
@@ -102,6 +102,12 @@ Each new check was shown to fail once on a planted fault. Mutants were run from 
    * - ``PASSES`` compared exactly (``test=passes``)
      - bit 10 of partition 2's ``PASSES`` taken as 0 in its increment (mutant 99 of the top's draw)
      - ``ERROR AHB read 0x680c: 0x00000001, expected 0x00000401 under mask 0xffffffff``
+   * - ``PASSES`` of partitions 0, 1 and 3 past bit 10 (``test=passes`` over all four partitions)
+     - the expected count of one partition with bit 10 cleared, in three copies of the bench
+     - ``ERROR AHB read 0x480c: 0x00000401, expected 0x00000001 under mask 0xffffffff``, and the same at 0x580c and 0x780c
+   * - the octet counts of the 16 echo calls (``test=passes``)
+     - call 13's expected count raised by one
+     - ``ERROR AHB read 0x5078: 0x00000012, expected 0x00000013 under mask 0xffffffff``
    * - the echo calls' octet counts compared exactly (``test=ingress``)
      - the expected count raised by one
      - ``ERROR AHB read 0x4018: 0x00000008, expected 0x00000009 under mask 0xffffffff``
@@ -179,8 +185,21 @@ The partition bench (tb/prx_part_tb.sv) drives ``prx_part`` alone at its own por
      - The partition's own registers, unlisted addresses, and ten decisions of one slot compared with the model's, with ``dec_ready`` dropping at random.
    * - ``test=part_bist``
      - Two BIST runs, the first after traffic and the second from ``bist_done`` high, with traffic between them.
+   * - ``test=part_bist_sweep``
+     - BIST started at every cycle from a codeword to four cycles past the end of its pass (80 starts), then again with a codeword of another slot queued behind it in the next cycle (111 starts). Both slots are echo slots, enabled and given one pass before each start. Every start is judged as in ``test=part_bist``, and each run must leave the swept passes' decisions, the ``PASSES`` count and the swept slots' state words as below.
 
-Each run takes under 0.1 s of simulation on top of one build of about 15 s.
+The first three runs take under 0.1 s of simulation each, and ``test=part_bist_sweep`` about 5 s, on top of one build of about 15 s. Sign-off's partition configuration (signoff/prx_part.toml) lists only the first three, so ``test=part_bist_sweep`` is not yet part of the partition's coverage and mutant figures. It was run on its own build of the bench, and against the partition's mutants as described under Results.
+
+BIST at every cycle of a pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sweep finds its range at the start of the run, from the ports. It sends one codeword, or two in consecutive cycles, to enabled slots and counts the edges from the last codeword to its decision at the port (63 for a lone pass and 94 for the second of two in the RTL). The last SRAM write of a pass comes 12 cycles after its decision register loads (pass schedule, Derived figures), and the decision reaches the port after that load, so a pass has ended 12 cycles after its decision is seen. The sweep runs four cycles past that point.
+
+- The first starts meet the codeword in the partition's port register and queue, then the state read-ahead and the 18-cycle setup (pass schedule, State read-ahead and setup).
+- The later ones meet every cycle of the cycle table from 0 to 38, that is the filter phase, the codeword write, the update phase, the slicer, the state write-back in cycles 27 to 31, and the idle cycles after the last write.
+- With two codewords the second decision comes 32 cycles after the first (94 is 63 plus 32, less the cycle between the codewords), so the second pass starts in cycle 32 of the first. The starts then also meet the back-to-back start and the overlap of one pass's update phase with the next one's filter phase (pass schedule, Back-to-back passes).
+
+Each start is a separate BIST run of about 6,150 cycles, and the 191 runs take about 10 ms of simulated time.
 
 Checks
 ~~~~~~
@@ -208,6 +227,12 @@ Checks
      - the reference model, through the register-map vectors
    * - Slots without adaptation or shaping repeat each codeword as their decision. Each slot meets a multiframe phase at most twice between clears, so no robbed-bit flag can be set.
      - specification, Equalizer and Slicer
+   * - After a BIST start in any cycle of a pass, the decision of every codeword sent before the start leaves once, in order and unchanged, before ``bist_done`` rises, and no decision leaves from then until the next codeword.
+     - interface specification, Handshakes (the partition takes every codeword sent while ``cw_ready`` is high) and Memory BIST (passes in flight end); specification, Slot control (a pass of an enabled slot sends its decision)
+   * - After each swept BIST run ``PASSES`` equals the codewords sent since reset.
+     - interface specification, Handshakes and Partition registers
+   * - After each swept BIST run every state word of the swept slots reads 0. The slot's next pass repeats its codeword and leaves word 2 at 0x41 (head 1, ``enabled_seen``), so the sweep has cleared the head and no write-back of the interrupted pass lands after it.
+     - specification, Memory BIST and initialisation, State words and Slot control
 
 We derive the bound on ``cw_ready`` as follows. The port rises between two edges, and the synchronizer's second stage follows it at the second rising edge. The sweep then needs one edge for each of its 512 words, so ``cw_ready`` cannot be seen high before edge 514. The RTL raises it at edge 515 after every reset in the runs.
 
@@ -276,6 +301,42 @@ Each check was also shown to fail on a copy of the partition RTL with one plante
    * - the shaping term left out
      - ``ERROR decision 1: slot 0 seq 1 octet 0xf9 fresh 1, expected slot 0 seq 1 octet 0xb6 fresh 1``
 
+The checks of ``test=part_bist_sweep`` were each shown to fail on a copy of the bench with one line changed, outside the repository. Run against the partition's mutants from sign-off's mutated build, the sweep also fails on mutant 0 (a BIST data select, caught by the other runs as well) and passes on the six survivors of the partition's draw, so it catches no mutant that the listed runs miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - change in the copy
+     - first failing line
+   * - the swept decisions leave before ``bist_done`` rises
+     - ``dec_ready`` held low from each start until ``bist_done`` rises
+     - ``ERROR 0 decisions of 1 swept passes before bist_done rose, start 0 cycles after the codeword``
+   * - each swept decision repeats its codeword
+     - the expected frame number raised by one
+     - ``ERROR decision 2: slot 20 seq 1 octet 0xe2 fresh 1, expected slot 20 seq 2 octet 0xe2 fresh 1``
+   * - no decision after ``bist_done`` rises
+     - the count of decisions at ``bist_done`` taken one lower
+     - ``ERROR decision for slot 0 seq 0 -6496 cycles after bist_done rose``
+   * - ``PASSES`` counts every codeword sent
+     - the expected count raised by one
+     - ``ERROR register 0x203 reads 0x00000003, expected 0x00000004 under mask 0xffffffff``
+   * - the swept slots' state words read 0
+     - word 6 expected to read 1
+     - ``ERROR register 0x0a6 reads 0x00000000, expected 0x00000001 under mask 0xffffffff``
+   * - the next pass leaves the head at 1
+     - word 2 expected as 0x42
+     - ``ERROR register 0x0a2 reads 0x00000041, expected 0x00000042 under mask 0xffffffff``
+   * - the next pass repeats its codeword
+     - the expected octet with bit 0 inverted
+     - ``ERROR decision 1: slot 20 seq 0 octet 0x33 fresh 1, expected slot 20 seq 0 octet 0x32 fresh 1``
+   * - the range finder's decisions repeat their codewords
+     - the expected slot raised by one
+     - ``ERROR decision 0: slot 40 seq 0 octet 0x9c fresh 1, expected slot 41 seq 0 octet 0x9c fresh 1``
+   * - ``cw_ready`` stays high between the two codewords of a start
+     - the check made to fire at the second codeword
+     - ``ERROR cw_ready fell between two codewords of the sweep``
+
 Not covered
 ~~~~~~~~~~~
 
@@ -319,14 +380,15 @@ Own checks
 Final netlists
 --------------
 
-In run 014 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed the partition's four chains and all 19 chains of the final top with the partitions' chains. The partition bench does not take part in gate-level simulation, which runs the design's own bench only. With the three added runs, ``signoff run signoff/prx_part.toml --only gatesim`` and ``signoff run signoff/prx_top.toml --only gatesim`` passed all ten runs on each level's synthesized and final netlists, from three random starts and from all ones (20 of 20 items at each level). The slowest, ``test=passes``, takes about 20 s on the final netlist.
+In run 014 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed the partition's four chains and all 19 chains of the final top with the partitions' chains. The partition bench does not take part in gate-level simulation, which runs the design's own bench only. With the three added runs, ``signoff run signoff/prx_part.toml --only gatesim`` and ``signoff run signoff/prx_top.toml --only gatesim`` passed all ten runs on each level's synthesized and final netlists, from three random starts and from all ones (20 of 20 items at each level). The slowest, ``test=passes``, took about 20 s on the final netlist. It has since grown from 1,043 to 4,100 codewords to take every partition past bit 10 of ``PASSES``, and gate-level simulation has not been run with it, so we expect it to take about 80 s there, an estimate.
 
 Known gaps
 ----------
 
 - No run brings the ingress FIFO to 9 or 15 entries from the ports, because no sequence within the specification holds more than one (Ingress FIFO depth). ``test=ingress`` puts the pointers at entries 9 and 15 instead, and the full flag is never raised in any run.
-- BIST is started at four points of the traffic (two in ``test=bist``, two in ``test=ingress``), not at every cycle of a pass. The top's drain lasts 512 cycles before the partitions' engines start, so the pass phase at the start does not reach them, and only the partition bench could start an engine at a chosen cycle of a pass.
-- ``PASSES`` is taken past bit 10 in partition 2 only, because each partition's 1,025 passes cost 500 us of highway.
+- At the top, BIST is started at four points of the traffic (two in ``test=bist``, two in ``test=ingress``). The top's drain lasts 512 cycles before the partitions' engines start, so the pass phase at the start does not reach them there, and no run starts BIST at every cycle of a packet held in the send buffer.
+- The partition bench's ``test=part_bist_sweep`` starts an engine at every cycle of one pass and of two queued passes, but sign-off's partition configuration does not list it yet, so it counts for neither coverage nor mutants.
+- The sweep sees the partition at its ports only. It cannot show that both SRAM ports idle around each change of A_BIST_EN, because the SRAM models accept an access there, and it sees the delay line and the coefficient banks after a run only through echo decisions, which use tap 0 alone.
 - The core-ready check after a core reset holds the RTL's depth of the ``hclk`` synchronizer and the ``STATUS`` register, which the interface specification does not state.
 - In ``test=pass_write`` a write-back over the shaping word cannot be told apart from a pass that ran on the host's value, so that word is checked less strictly than the others.
 - Runs other than the workload and ``test=counts`` use short frames of 8 to 61 slots, which the specification allows, so the long ``egr_ready`` stall spans about two frames of nine slots.
