@@ -32,7 +32,7 @@ Runs
    * - ``test=counts``
      - The workload's traffic from the same preload, with every call's octet count read before the traffic and again after it has drained. Each count must have moved by exactly the number of octets that left for its call, which are no more than its codewords.
 
-Figures, from ``signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants`` with the ten runs: every run passes, coverage is 96.6% of lines (1,553 of 1,607) and 95.3% of branches (690 of 724), and the mutants check catches 27 of 30 over all modules and 16 of 20 in control logic. The three added runs catch two control mutants that no run caught before, ``capture[6]`` in partition 1's pass controller (``test=counts``) and bit 10 of partition 2's ``PASSES`` (``test=passes``). With the seven earlier runs the same configuration gave 96.5% of lines, 95.1% of branches, 27 of 30 and 14 of 20, on the RTL before the egress packer's data enables. The partition's own configuration draws its mutants from the partition's modules alone, and adds the partition bench below. With both benches, ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` catches 27 of 30 over all modules (bar 26) and 17 of 20 in control logic (bar 14), with 98.9% of lines and 97.0% of branches. The top's bench alone now catches 26 of 30 of that draw, which meets the bar that binds at a release, where an extra bench does not count (the figures by bench are under Partition bench, Results). The ten runs take about 30 s of simulation one after another, against 20 s for the seven before.
+Figures, from ``signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants`` with the ten runs: every run passes, coverage is 96.6% of lines (1,553 of 1,607) and 95.3% of branches (690 of 724), and the mutants check catches 27 of 30 over all modules and 16 of 20 in control logic. The three added runs catch two control mutants that no run caught before, ``capture[6]`` in partition 1's pass controller (``test=counts``) and bit 10 of partition 2's ``PASSES`` (``test=passes``). With the seven earlier runs the same configuration gave 96.5% of lines, 95.1% of branches, 27 of 30 and 14 of 20, on the RTL before the egress packer's data enables. The partition's own configuration draws its mutants from the partition's modules alone, and adds the partition bench below. With both benches, ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` catches 27 of 30 over all modules (bar 26) and 17 of 20 in control logic (bar 14), with 98.9% of lines and 97.0% of branches. The top's bench alone now catches 26 of 30 of that draw, which meets the bar that binds at a release, where an extra bench does not count (the figures by bench are under Partition bench, Results). Both commands gave the same figures again after ``test=passes`` was extended to all four partitions and ``test=part_bist_sweep`` was added (the partition configuration does not run the sweep). ``test=passes`` still catches bit 10 of partition 2's ``PASSES``, and the draw holds no mutant in the other partitions' counters. The ten runs took about 30 s of simulation one after another, and take about 35 s with the longer ``test=passes`` (34.6 s in ``signoff run signoff/prx_part.toml --only lock,design,bench``, 43.6 s in the top's coverage and mutants run above on a machine busy with other work). Sign-off notes a total over 40 s, because gate-level simulation and mutants repeat the runs.
 
 Built-in runs
 ~~~~~~~~~~~~~
@@ -199,7 +199,7 @@ The sweep finds its range at the start of the run, from the ports. It sends one 
 - The later ones meet every cycle of the cycle table from 0 to 38, that is the filter phase, the codeword write, the update phase, the slicer, the state write-back in cycles 27 to 31, and the idle cycles after the last write.
 - With two codewords the second decision comes 32 cycles after the first (94 is 63 plus 32, less the cycle between the codewords), so the second pass starts in cycle 32 of the first. The starts then also meet the back-to-back start and the overlap of one pass's update phase with the next one's filter phase (pass schedule, Back-to-back passes).
 
-Each start is a separate BIST run of about 6,150 cycles, and the 191 runs take about 10 ms of simulated time.
+Each start is a separate BIST run, whose ``bist_done`` rises 5,648 edges after the start, and the whole run takes about 10 ms of simulated time.
 
 Checks
 ~~~~~~
