@@ -54,7 +54,7 @@ First review
      - BIST started during an update phase changes A_BIST_EN next to a bank write, a held packet sends BIST data, and codewords lost during March C- are not counted.
      - serious
      - The BIST controller lowers core-ready, stops and drains the dealer, passes and packets, idles both ports around each A_BIST_EN change, and marks the rings empty.
-     - ``test=bist``
+     - ``test=bist``, ``test=part_bist_sweep`` (partition bench, a start at every cycle of one pass and of two queued passes)
    * - 9
      - An SRAM clock lead of 0.2 to 0.4 ns leaves too little of the 0.7 ns skew target for the flops.
      - serious

@@ -32,7 +32,7 @@ Runs
    * - ``test=counts``
      - The workload's traffic from the same preload, with every call's octet count read before the traffic and again after it has drained. Each count must have moved by exactly the number of octets that left for its call, which are no more than its codewords.
 
-Figures, from ``signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants`` with the ten runs: every run passes, coverage is 96.6% of lines (1,553 of 1,607) and 95.3% of branches (690 of 724), and the mutants check catches 27 of 30 over all modules and 16 of 20 in control logic. The three added runs catch two control mutants that no run caught before, ``capture[6]`` in partition 1's pass controller (``test=counts``) and bit 10 of partition 2's ``PASSES`` (``test=passes``). With the seven earlier runs the same configuration gave 96.5% of lines, 95.1% of branches, 27 of 30 and 14 of 20, on the RTL before the egress packer's data enables. The partition's own configuration draws its mutants from the partition's modules alone, and adds the partition bench below. With both benches, ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` catches 27 of 30 over all modules (bar 26) and 17 of 20 in control logic (bar 14), with 98.9% of lines and 97.0% of branches. The top's bench alone now catches 26 of 30 of that draw, which meets the bar that binds at a release, where an extra bench does not count (the figures by bench are under Partition bench, Results). Both commands gave the same figures again after ``test=passes`` was extended to all four partitions and ``test=part_bist_sweep`` was added (the partition configuration does not run the sweep). ``test=passes`` still catches bit 10 of partition 2's ``PASSES``, and the draw holds no mutant in the other partitions' counters. The ten runs took about 30 s of simulation one after another, and take about 35 s with the longer ``test=passes`` (34.6 s in ``signoff run signoff/prx_part.toml --only lock,design,bench``, 43.6 s in the top's coverage and mutants run above on a machine busy with other work). Sign-off notes a total over 40 s, because gate-level simulation and mutants repeat the runs.
+Figures, from ``signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants`` with the ten runs: every run passes, coverage is 96.6% of lines (1,553 of 1,607) and 95.3% of branches (690 of 724), and the mutants check catches 27 of 30 over all modules and 16 of 20 in control logic. The three added runs catch two control mutants that no run caught before, ``capture[6]`` in partition 1's pass controller (``test=counts``) and bit 10 of partition 2's ``PASSES`` (``test=passes``). With the seven earlier runs the same configuration gave 96.5% of lines, 95.1% of branches, 27 of 30 and 14 of 20, on the RTL before the egress packer's data enables. The partition's own configuration draws its mutants from the partition's modules alone, and adds the partition bench below. With both benches, ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` catches 27 of 30 over all modules (bar 26) and 17 of 20 in control logic (bar 14), with 98.9% of lines and 97.0% of branches. The top's bench alone now catches 26 of 30 of that draw, which meets the bar that binds at a release, where an extra bench does not count (the figures by bench are under Partition bench, Results). Both commands gave the same figures again after ``test=passes`` was extended to all four partitions and ``test=part_bist_sweep`` was added to the partition bench and to the partition configuration's list of its runs. ``test=passes`` still catches bit 10 of partition 2's ``PASSES``, and the draw holds no mutant in the other partitions' counters. The ten runs took about 30 s of simulation one after another, and take about 35 s with the longer ``test=passes`` (34.6 s in ``signoff run signoff/prx_part.toml --only lock,design,bench``, 43.6 s in the top's coverage and mutants run above on a machine busy with other work). Sign-off notes a total over 40 s, because gate-level simulation and mutants repeat the runs.
 
 Built-in runs
 ~~~~~~~~~~~~~
@@ -188,7 +188,7 @@ The partition bench (tb/prx_part_tb.sv) drives ``prx_part`` alone at its own por
    * - ``test=part_bist_sweep``
      - BIST started at every cycle from a codeword to four cycles past the end of its pass (80 starts), then again with a codeword of another slot queued behind it in the next cycle (111 starts). Both slots are echo slots, enabled and given one pass before each start. Every start is judged as in ``test=part_bist``, and each run must leave the swept passes' decisions, the ``PASSES`` count and the swept slots' state words as below.
 
-The first three runs take under 0.1 s of simulation each, and ``test=part_bist_sweep`` about 5 s, on top of one build of about 15 s. Sign-off's partition configuration (signoff/prx_part.toml) lists only the first three, so ``test=part_bist_sweep`` is not yet part of the partition's coverage and mutant figures. It was run on its own build of the bench, and against the partition's mutants as described under Results.
+The first three runs take under 0.1 s of simulation each, and ``test=part_bist_sweep`` about 5 s, on top of one build of about 15 s. Sign-off's partition configuration (signoff/prx_part.toml) lists all four, so the partition's coverage and mutant figures count the sweep. ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` with it gives the figures under Results unchanged: 98.9% of lines, 97.0% of branches, 27 of 30 and 17 of 20 with both benches, and 98.9%, 96.7%, 26 of 30 and 16 of 20 by the top's bench alone.
 
 BIST at every cycle of a pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,14 +380,14 @@ Own checks
 Final netlists
 --------------
 
-In run 014 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed the partition's four chains and all 19 chains of the final top with the partitions' chains. The partition bench does not take part in gate-level simulation, which runs the design's own bench only. With the three added runs, ``signoff run signoff/prx_part.toml --only gatesim`` and ``signoff run signoff/prx_top.toml --only gatesim`` passed all ten runs on each level's synthesized and final netlists, from three random starts and from all ones (20 of 20 items at each level). The slowest, ``test=passes``, took about 20 s on the final netlist. It has since grown from 1,043 to 4,100 codewords to take every partition past bit 10 of ``PASSES``, and gate-level simulation has not been run with it, so we expect it to take about 80 s there, an estimate.
+In run 014 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed the partition's four chains and all 19 chains of the final top with the partitions' chains. The partition bench does not take part in gate-level simulation, which runs the design's own bench only. With the three added runs, ``signoff run signoff/prx_part.toml --only gatesim`` and ``signoff run signoff/prx_top.toml --only gatesim`` passed all ten runs on each level's synthesized and final netlists, from three random starts and from all ones (20 of 20 items at each level). The slowest, ``test=passes``, took about 20 s on the final netlist. It has since grown from 1,043 to 4,100 codewords to take every partition past bit 10 of ``PASSES``. With it, ``signoff run signoff/prx_part.toml --only lock,design,bench,gatesim`` on run 017's partition databases passed 20 of 20 items in 574 s at ``-j 2`` on a busy machine. The top's gate-level simulation has not been run with the longer ``test=passes``.
 
 Known gaps
 ----------
 
 - No run brings the ingress FIFO to 9 or 15 entries from the ports, because no sequence within the specification holds more than one (Ingress FIFO depth). ``test=ingress`` puts the pointers at entries 9 and 15 instead, and the full flag is never raised in any run.
 - At the top, BIST is started at four points of the traffic (two in ``test=bist``, two in ``test=ingress``). The top's drain lasts 512 cycles before the partitions' engines start, so the pass phase at the start does not reach them there, and no run starts BIST at every cycle of a packet held in the send buffer.
-- The partition bench's ``test=part_bist_sweep`` starts an engine at every cycle of one pass and of two queued passes, but sign-off's partition configuration does not list it yet, so it counts for neither coverage nor mutants.
+- The partition bench's ``test=part_bist_sweep`` starts an engine at every cycle of one pass and of two queued passes, and catches no mutant of the partition's draw that the other runs miss.
 - The sweep sees the partition at its ports only. It cannot show that both SRAM ports idle around each change of A_BIST_EN, because the SRAM models accept an access there, and it sees the delay line and the coefficient banks after a run only through echo decisions, which use tap 0 alone.
 - The core-ready check after a core reset holds the RTL's depth of the ``hclk`` synchronizer and the ``STATUS`` register, which the interface specification does not state.
 - In ``test=pass_write`` a write-back over the shaping word cannot be told apart from a pass that ran on the host's value, so that word is checked less strictly than the others.

@@ -790,7 +790,7 @@ module prx_part_tb;
   endtask
 
   // WATCHDOG
-  // The sweep makes about 170 BIST runs of 52 us each.
+  // The sweep makes 191 BIST runs of about 52 us each.
   initial begin
     string name;
     real limit_us;

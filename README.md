@@ -39,7 +39,7 @@ Closed:
 
 - Specification (doc/plan.rst, doc/pass_schedule.rst), interface specification (doc/interface.rst), design review table (doc/design_review.rst), integration notes (doc/integration.rst), floorplan and clocking notes (doc/floorplan.rst, doc/clocking.rst), verification notes (doc/verification.rst).
 - Bit-exact reference model (model/prx_model.py) with its self-test and pytest cases.
-- RTL of both levels. The top's bench passes all ten runs on RTL and on both final netlists. Its runs take resets and a BIST start through the ingress FIFO with its pointers at entries 9 and 15, set bit 10 of `PASSES` under short frames, and follow every call's octet count around the workload, so that the top's bench alone catches 26 of 30 of the partition's mutant draw, the release bar. The FIFO never holds more than one codeword within the specification, which doc/verification.rst derives.
+- RTL of both levels. The top's bench passes all ten runs on RTL and on both final netlists (on the top's final netlist only in the shorter `test=passes` of partition 2 alone, which was run before it grew). Its runs take resets and a BIST start through the ingress FIFO with its pointers at entries 9 and 15, take every partition's `PASSES` past bit 10, and follow every call's octet count around the workload, so that the top's bench alone catches 26 of 30 of the partition's mutant draw, the release bar. The FIFO never holds more than one codeword within the specification, which doc/verification.rst derives.
 - Constraints for `func`, `shift` and `mbist` at both levels, and the flow with our own floorplan, macro and pin placement, power grid, scan, clock trunk and balance, repair and ECO scripts. Each SRAM's `A_BIST_CLK` joins its `A_CLK` net after the tree at both levels. The top's ECO rounds run while sign-off's timing report or the flat clock tree calls for them (two in runs 017 and 018), and measure the flat clock tree each round.
 - Both levels: SIGNOFF PASS from a clean build (run 017), and both levels' release runs pass. Release 1.0 at commit `ad92be7`.
 - One uninterrupted `make signoff` of a clean checkout (run 018, commit `f56fac5`): the partition passes with run 017's figures unchanged and so does its release run; the top passes every group but the record, whose figures run 018 then recorded with SIGNOFF PASS (commit `f68c017`), and the top's release run passes on them (31 groups). Release 1.1 at commit `f68c017`.
@@ -53,7 +53,7 @@ Open:
 - The ECO loop's rule that a failing flat clock tree alone calls for a round (commit `e703abc`) has not been the only reason for a round: in run 018, round 2 began with ring SRAM 1 leading its readers by 0.174 ns while sign-off also asked for three electrical items.
 - Our flat timing reads the flow platform's cell Liberty (revision 0.1.3), the one the flow and sign-off use. On the kit's newer copy under libs.ref (revision 0.1.4) the cells read about 4% slower at the slow corner, and run 014's worst partition path read -0.254 ns there. `PRX_FLAT_CELLS=kit` times the same netlists on 0.1.4: on run 018 it fails setup in func and mbist at the slow corner by 0.296 ns (TNS -2.218 ns), at the partition's setup multiplier in `u_part2`, and passes the other 16 items (hold +0.043 ns at the fast corner). The design is signed off on 0.1.3, the library the flow and the sign-off command read; a move to 0.1.4 would need that path shortened first.
 - The hand-off folder of release 1.0 (run 017, commit `ad92be7`) holds top timing models whose `core_clk` maximum clock tree arcs lack the partitions' own tree (slow corner: 1.937 ns rising maximum under a 3.719 ns minimum), a fault of OpenROAD's `write_timing_model` that the hand-off flow corrects since commit `d1fc3d5`; run 018's folder has the corrected models.
-- The bench sets bit 10 of `PASSES` in partition 2 only, and does not start BIST at every cycle of a pass. Its check on core-ready's timing leans on the two-stage `hclk` synchronizer and the register behind `STATUS`, which the specification does not state. The ingress FIFO never holds more than one codeword within the specification, so the runs at 9 and 15 entries take resets and a BIST start with the pointers there rather than a full FIFO (doc/verification.rst).
+- At the top, BIST is started at four points of the traffic. The partition bench starts it at every cycle of one pass and of two queued passes (`test=part_bist_sweep`), but no run starts it at every cycle of a packet held in the send buffer, and the ports cannot show that both SRAM ports idle around each change of `A_BIST_EN`. The bench's check on core-ready's timing leans on the two-stage `hclk` synchronizer and the register behind `STATUS`, which the specification does not state. The ingress FIFO never holds more than one codeword within the specification, so the runs at 9 and 15 entries take resets and a BIST start with the pointers there rather than a full FIFO (doc/verification.rst).
 - The power-virus record's method and peak analysis were worked out on run 014; its last section holds run 017's generated tables and maps, which were not generated again for run 018 (our IR sum on run 018 gives the same 0.293%). The partition's power and drop on the activity of `u_part1` to `u_part3` come from derived copies of its configuration in build/, since `[vars]` cannot choose the instance; the drop is static at the typical corner, without dynamic drop.
 
 ## Tools
