@@ -39,7 +39,7 @@ Closed:
 
 - Specification (doc/plan.rst, doc/pass_schedule.rst), interface specification (doc/interface.rst), design review table (doc/design_review.rst), integration notes (doc/integration.rst), floorplan and clocking notes (doc/floorplan.rst, doc/clocking.rst), verification notes (doc/verification.rst).
 - Bit-exact reference model (model/prx_model.py) with its self-test and pytest cases.
-- RTL of both levels. The top's bench passes all ten runs on RTL and on both final netlists (on the top's final netlist only in the shorter `test=passes` of partition 2 alone, which was run before it grew). Its runs take resets and a BIST start through the ingress FIFO with its pointers at entries 9 and 15, take every partition's `PASSES` past bit 10, and follow every call's octet count around the workload, so that the top's bench alone catches 26 of 30 of the partition's mutant draw, the release bar. The FIFO never holds more than one codeword within the specification, which doc/verification.rst derives.
+- RTL of both levels. The top's bench passes all ten runs on RTL and on both final netlists. Its runs take resets and a BIST start through the ingress FIFO with its pointers at entries 9 and 15, take every partition's `PASSES` past bit 10, and follow every call's octet count around the workload, so that the top's bench alone catches 26 of 30 of the partition's mutant draw, the release bar. The FIFO never holds more than one codeword within the specification, which doc/verification.rst derives.
 - Constraints for `func`, `shift` and `mbist` at both levels, and the flow with our own floorplan, macro and pin placement, power grid, scan, clock trunk and balance, repair and ECO scripts. Each SRAM's `A_BIST_CLK` joins its `A_CLK` net after the tree at both levels. The top's ECO rounds run while sign-off's timing report or the flat clock tree calls for them (two in runs 017 and 018), and measure the flat clock tree each round.
 - Both levels: SIGNOFF PASS from a clean build (run 017), and both levels' release runs pass. Release 1.0 at commit `ad92be7`.
 - One uninterrupted `make signoff` of a clean checkout (run 018, commit `f56fac5`): the partition passes with run 017's figures unchanged and so does its release run; the top passes every group but the record, whose figures run 018 then recorded with SIGNOFF PASS (commit `f68c017`), and the top's release run passes on them (31 groups). Release 1.1 at commit `f68c017`.
