@@ -325,6 +325,8 @@ Release 1.1
 
 Release 1.1 holds release 1.0's bar on a build that no hand step touched. Run 018 (runs/018-clean-build.rst) is one uninterrupted ``make signoff`` in a fresh clone of commit ``f56fac5``. Its partition gives ``SIGNOFF PASS`` with every figure equal to run 017's, and ``signoff run --release`` passes on it (30 groups). Its top passes every group but the record, where ``excepted_endpoints`` read 2,492 against run 017's 2,504, a figure that sign-off holds exactly; run 017's top had been built on the partition's first ECO views. ``signoff run --record`` on the same databases gives ``SIGNOFF PASS prx_top`` (30 groups) and recorded the top's figures at commit ``f68c017``, after which ``signoff run --release`` on them gives ``SIGNOFF PASS prx_top`` (31 groups). ``make own-checks`` passes every item on run 018 (flat timing 18 of 18, the clock tree 26 of 26, the IR sum 10 of 10, the outline 4 of 4), with four-state and scan passing on both final netlists. **Release 1.1 is declared at commit** ``f68c017``, and its hand-off folder (``make handoff HANDOFF_RUN=018``) names that commit in its manifest and carries the top's timing models with their clock tree arcs corrected (doc/integration.rst). What the release leaves open is listed in the README.
 
+Run 019 (runs/019-clean-build.rst) repeats the build with nothing recorded: ``make signoff`` in a fresh clone of commit ``0843600``, whose flow, RTL, constraints and sign-off configurations are release 1.1's, gives ``SIGNOFF PASS`` at both levels with both records compared, and ``make own-checks`` passes every item. Its final databases are run 018's byte for byte.
+
 RTL freeze
 ----------
 

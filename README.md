@@ -2,13 +2,13 @@
 
 Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-access concentrator, in IHP SG13G2 at 118 MHz. It takes G.711 codewords from the span framers' TDM highway, deals each slot to one of four hardened partitions (64 slots each, one time-shared 64-tap adaptive equalizer, four SRAMs), slices each call against the pad- and robbed-bit-adjusted G.711 level set, and packs the decided octets into per-call rings toward the host packet engine. The top holds two more SRAMs, an AHB-Lite register file, memory BIST of all 18 SRAMs and an IEEE 1149.1 TAP.
 
-![The final top of run 018 with the partitions' layout merged in](runs/prx_top_layout018.png)
+![The final top of run 019 with the partitions' layout merged in](runs/prx_top_layout019.png)
 
-**Status: release 1.1 — both levels built in one uninterrupted `make signoff` from a clean checkout (run 018), both release runs pass on it, and every own check passes. Release 1.1 is declared at commit `f68c017` (doc/plan.rst, Release 1.1).** Run 018 (runs/018-clean-build.rst) is `make signoff` in a fresh clone of commit `f56fac5` with an empty build folder, started once and left alone (286.5 minutes). The partition gives SIGNOFF PASS prx_part (30 groups) with every figure equal to run 017's, and its release run passes (30 groups). The top passes 30 groups and fails the record alone: sign-off holds `excepted_endpoints` to the recorded value exactly, and this top, the first that the committed flow builds without a hand step, counts 2,492 endpoints under an exception where run 017's hand-built top counted 2,504. `make own-checks`, the last step of `make signoff`, passes every item: flat timing 18 of 18, the clock tree 26 of 26, the summed IR drop 10 of 10 and the outline 4 of 4, and four-state and scan pass on both final netlists. `signoff run --record` on the same databases then gives SIGNOFF PASS prx_top (30 groups) and wrote the top's figures to runs/signoff.csv (commit `f68c017`). On the recorded figures the top's release run gives SIGNOFF PASS prx_top (31 groups, its 20 recorded figures within 2%, 27 of 30 and 16 of 20 mutants caught by its own bench). The hand-off folder of run 018 (`make handoff HANDOFF_RUN=018`) names that commit and passes its check, 25 of 25 items, with the top's timing models' clock tree arcs corrected (doc/integration.rst). The figures below come from run 018 and commit `f68c017`. RTL freeze was declared at commit `5f5ca33`; two changes followed, for a failing test and for a flat timing miss (doc/plan.rst, RTL freeze).
+**Status: signed off, release 1.1 — one uninterrupted `make signoff` of a clean checkout gives SIGNOFF PASS at both levels, the record compare included, and every own check passes (run 019, commit `0843600`). Release 1.1 is declared at commit `f68c017` (doc/plan.rst, Release 1.1).** Run 019 (runs/019-clean-build.rst) is `make signoff` in a fresh clone of commit `0843600`, whose layout flow, RTL, constraints and sign-off configurations are release 1.1's, with an empty build folder, started once and left alone (255.9 minutes, make's status 0). It gives SIGNOFF PASS prx_part (30 groups, record 19 of 19) and SIGNOFF PASS prx_top (31 groups, record 20 of 20), and `make own-checks`, its last step, passes every item: flat timing 18 of 18, the clock tree 26 of 26, the summed IR drop 10 of 10 and the outline 4 of 4, and four-state and scan pass on both final netlists. Its final databases of both levels are byte for byte those of run 018 (runs/018-clean-build.rst), the first uninterrupted `make signoff` (commit `f56fac5`), whose top failed only the compare with run 017's record (`excepted_endpoints` 2,492 against 2,504) and whose figures were then recorded (commit `f68c017`). On run 018's databases both levels' release runs pass (partition 30 groups; top 31 groups, 27 of 30 and 16 of 20 mutants caught by its own bench), and the hand-off folder (`make handoff HANDOFF_RUN=018`) names `f68c017` and passes its check, 25 of 25 items, with the top's timing models' clock tree arcs corrected (doc/integration.rst). The figures below come from run 019 and commit `0843600`, and equal run 018's. RTL freeze was declared at commit `5f5ca33`; two changes followed, for a failing test and for a flat timing miss (doc/plan.rst, RTL freeze). The benches have grown since `0843600` (doc/verification.rst), and no `make signoff` has yet run with them.
 
 ## Targets and results
 
-| target | limit | measured in run 018 | source |
+| target | limit | measured in run 019 | source |
 |---|---|---|---|
 | setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty, every mode | 0 | `prx_part` +0.037 ns; `prx_top` +0.165 ns in func and mbist, +2.756 ns in shift; flat +0.037 ns in func and mbist (inside `u_part0`), +1.716 ns in shift, 18 of 18 items | sign-off, `make flat-timing` |
 | hold, every mode and corner | 0 | `prx_part` +0.081 ns; `prx_top` +0.068 ns; flat +0.264 ns slow and +0.068 ns fast | sign-off, `make flat-timing` |
@@ -31,7 +31,7 @@ Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-acce
 | mutants, design's own bench (release bar) | 26 of 30, 14 of 20 | partition 26 of 30 and 16 of 20 (release run); top 27 of 30 and 16 of 20 | sign-off `--release` |
 | line and branch coverage | 90% | partition 98.9% and 96.7% (own bench); top 96.6% and 95.3% | sign-off |
 
-Sign-off's own `clock_skew_ns` figure for the top reads 0.782 ns. It is not a bar of the configuration, and our clock-tree check, which takes every sink's arrival on the flat design, is the one that the table gives. runs/signoff.csv holds the partition's figures as run 017 recorded them, which run 018 gave again unchanged, and the top's as run 018 recorded them.
+Sign-off's own `clock_skew_ns` figure for the top reads 0.782 ns. It is not a bar of the configuration, and our clock-tree check, which takes every sink's arrival on the flat design, is the one that the table gives. runs/signoff.csv holds the partition's figures as run 017 recorded them, which runs 018 and 019 gave again unchanged, and the top's as run 018 recorded them, which run 019 gave again.
 
 ## Closed and open
 
@@ -40,21 +40,22 @@ Closed:
 - Specification (doc/plan.rst, doc/pass_schedule.rst), interface specification (doc/interface.rst), design review table (doc/design_review.rst), integration notes (doc/integration.rst), floorplan and clocking notes (doc/floorplan.rst, doc/clocking.rst), verification notes (doc/verification.rst).
 - Bit-exact reference model (model/prx_model.py) with its self-test and pytest cases.
 - RTL of both levels. The top's bench passes all ten runs on RTL and on both final netlists. Its runs take resets and a BIST start through the ingress FIFO with its pointers at entries 9 and 15, take every partition's `PASSES` past bit 10, and follow every call's octet count around the workload, so that the top's bench alone catches 26 of 30 of the partition's mutant draw, the release bar. The FIFO never holds more than one codeword within the specification, which doc/verification.rst derives.
-- Constraints for `func`, `shift` and `mbist` at both levels, and the flow with our own floorplan, macro and pin placement, power grid, scan, clock trunk and balance, repair and ECO scripts. Each SRAM's `A_BIST_CLK` joins its `A_CLK` net after the tree at both levels. The top's ECO rounds run while sign-off's timing report or the flat clock tree calls for them (two in runs 017 and 018), and measure the flat clock tree each round.
+- Constraints for `func`, `shift` and `mbist` at both levels, and the flow with our own floorplan, macro and pin placement, power grid, scan, clock trunk and balance, repair and ECO scripts. Each SRAM's `A_BIST_CLK` joins its `A_CLK` net after the tree at both levels. The top's ECO rounds run while sign-off's timing report or the flat clock tree calls for them (two in each of runs 017 to 019), and measure the flat clock tree each round.
 - Both levels: SIGNOFF PASS from a clean build (run 017), and both levels' release runs pass. Release 1.0 at commit `ad92be7`.
 - One uninterrupted `make signoff` of a clean checkout (run 018, commit `f56fac5`): the partition passes with run 017's figures unchanged and so does its release run; the top passes every group but the record, whose figures run 018 then recorded with SIGNOFF PASS (commit `f68c017`), and the top's release run passes on them (31 groups). Release 1.1 at commit `f68c017`.
-- Our own checks on runs 017 and 018, each seen to fail on a planted fault: flat timing 18 of 18 in every mode and corner, the clock tree 26 of 26 (insertion, skew, the groups' balance, each partition's spread, all 18 SRAMs' leads), the summed IR drop 10 of 10, the outline 4 of 4, four-state on RTL and both final netlists, and scan shift through 4 + 19 chains.
-- The power-virus IR record (runs/016-power-virus-ir.rst), per instance and rail, with drop maps of both levels from run 017.
+- Sign-off: one uninterrupted `make signoff` of a clean checkout of commit `0843600` (run 019) gives SIGNOFF PASS prx_part and SIGNOFF PASS prx_top, both records included, and every own check passes; its final databases are run 018's byte for byte.
+- Our own checks on runs 017, 018 and 019, each seen to fail on a planted fault: flat timing 18 of 18 in every mode and corner, the clock tree 26 of 26 (insertion, skew, the groups' balance, each partition's spread, all 18 SRAMs' leads), the summed IR drop 10 of 10, the outline 4 of 4, four-state on RTL and both final netlists, and scan shift through 4 + 19 chains.
+- The power-virus IR record (runs/016-power-virus-ir.rst), per instance and rail, with tables and drop maps of both levels from run 019.
 - The hand-off folder (`make handoff HANDOFF_RUN=018`): GDS, LEF, Liberty per corner, netlists, SPEF per corner and a stand-alone SDC per mode and corner for both levels, with a manifest that names run 018 and commit `f68c017`, each SDC read alone in sta and its slack compared with sign-off's, and each timing model's clock tree arcs checked (25 of 25 items); the four planted faults of `make handoff-check-bad` fail. The top's models carry the partitions' internal clock latency in their clock tree arcs, which OpenROAD's `write_timing_model` leaves out (doc/integration.rst).
 
 Open:
 
-- No single `make signoff` of a clean checkout has yet given SIGNOFF PASS at the top: run 018's compare with the record failed on `excepted_endpoints` (2,492 against run 017's 2,504, a figure held exactly), and its figures were then recorded by a second sign-off run on the same databases. Which endpoints make the difference of 12 was not traced. A clean `make signoff` of a later commit compares with run 018's record; none has run.
-- The ECO loop's rule that a failing flat clock tree alone calls for a round (commit `e703abc`) has not been the only reason for a round: in run 018, round 2 began with ring SRAM 1 leading its readers by 0.174 ns while sign-off also asked for three electrical items.
+- Which endpoints make the difference of 12 in `excepted_endpoints` between run 017's hand-built top (2,504) and the committed flow's top of runs 018 and 019 (2,492) was not traced.
+- The ECO loop's rule that a failing flat clock tree alone calls for a round (commit `e703abc`) has not been the only reason for a round: in runs 018 and 019, round 2 began with ring SRAM 1 leading its readers by 0.174 ns while sign-off also asked for three electrical items.
 - Our flat timing reads the flow platform's cell Liberty (revision 0.1.3), the one the flow and sign-off use. On the kit's newer copy under libs.ref (revision 0.1.4) the cells read about 4% slower at the slow corner, and run 014's worst partition path read -0.254 ns there. `PRX_FLAT_CELLS=kit` times the same netlists on 0.1.4: on run 018 it fails setup in func and mbist at the slow corner by 0.296 ns (TNS -2.218 ns), at the partition's setup multiplier in `u_part2`, and passes the other 16 items (hold +0.043 ns at the fast corner). The design is signed off on 0.1.3, the library the flow and the sign-off command read; a move to 0.1.4 would need that path shortened first.
 - The hand-off folder of release 1.0 (run 017, commit `ad92be7`) holds top timing models whose `core_clk` maximum clock tree arcs lack the partitions' own tree (slow corner: 1.937 ns rising maximum under a 3.719 ns minimum), a fault of OpenROAD's `write_timing_model` that the hand-off flow corrects since commit `d1fc3d5`; run 018's folder has the corrected models.
 - At the top, BIST is started at four points of the traffic. The partition bench starts it at every cycle of one pass and of two queued passes (`test=part_bist_sweep`), but no run starts it at every cycle of a packet held in the send buffer, and the ports cannot show that both SRAM ports idle around each change of `A_BIST_EN`. The bench's check on core-ready's timing leans on the two-stage `hclk` synchronizer and the register behind `STATUS`, which the specification does not state. The ingress FIFO never holds more than one codeword within the specification, so the runs at 9 and 15 entries take resets and a BIST start with the pointers there rather than a full FIFO (doc/verification.rst).
-- The power-virus record's method and peak analysis were worked out on run 014; its last section holds run 017's generated tables and maps, which were not generated again for run 018 (our IR sum on run 018 gives the same 0.293%). The partition's power and drop on the activity of `u_part1` to `u_part3` come from derived copies of its configuration in build/, since `[vars]` cannot choose the instance; the drop is static at the typical corner, without dynamic drop.
+- The power-virus record's method and peak analysis were worked out on run 014; its last section holds run 019's generated tables and maps. The partition's power and drop on the activity of `u_part1` to `u_part3` come from derived copies of its configuration in build/, since `[vars]` cannot choose the instance; the drop is static at the typical corner, without dynamic drop.
 
 ## Tools
 
