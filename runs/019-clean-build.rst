@@ -80,9 +80,14 @@ Power-virus drop
 
 The partition's power and ir checks on the activity of ``u_part1`` to ``u_part3`` ran on this run's partition after its sign-off run (``tests/ir/part_instance.py``, then ``signoff run ... --only power,ir -j 3``, five minutes each), and tests/ir/ir_record.py regenerated the last section of runs/016-power-virus-ir.rst and its two maps from them (``--suffix ir019``).
 
+Release runs with the grown benches
+-----------------------------------
+
+After ``make signoff`` had ended, the clone was brought to commit ``688d6fe``, whose benches have grown (``test=passes`` over all four partitions, and the partition bench's ``test=part_bist_sweep`` in the partition configuration), and the release runs were made on this run's databases. ``signoff run signoff/prx_part.toml --release --out build/signoff/prx_part_release -j 3`` gives ``SIGNOFF PASS prx_part`` (30 groups) in 40.9 minutes, with the record 19 of 19, 26 of 30 and 16 of 20 mutants caught by the design's own bench (bars 26 and 14), and 98.9% of lines and 96.7% of branches covered, as in run 018's release run.
+
 Not done
 --------
 
-- No release run was made on this run's databases. Release 1.1 stands at ``f68c017`` on run 018's, which this run repeats byte for byte at the stage of the final databases.
+- Release 1.1 stands at ``f68c017`` on run 018's databases, which this run repeats byte for byte. No new release is declared.
 - The hand-off folder was not written again; run 018's (``make handoff HANDOFF_RUN=018``) stands.
-- The benches at the head of main have since grown (``test=passes`` over all four partitions and the partition bench's ``test=part_bist_sweep``). This run used the benches of ``0843600``.
+- ``make signoff`` itself used the benches of ``0843600``. No ``make signoff`` has run with the grown benches.
