@@ -85,6 +85,8 @@ Release runs with the grown benches
 
 After ``make signoff`` had ended, the clone was brought to commit ``688d6fe``, whose benches have grown (``test=passes`` over all four partitions, and the partition bench's ``test=part_bist_sweep`` in the partition configuration), and the release runs were made on this run's databases. ``signoff run signoff/prx_part.toml --release --out build/signoff/prx_part_release -j 3`` gives ``SIGNOFF PASS prx_part`` (30 groups) in 40.9 minutes, with the record 19 of 19, 26 of 30 and 16 of 20 mutants caught by the design's own bench (bars 26 and 14), and 98.9% of lines and 96.7% of branches covered, as in run 018's release run.
 
+``signoff run signoff/prx_top.toml --release --out build/signoff/prx_top_release -j 6``, on the same clone at ``688d6fe``, gives ``SIGNOFF PASS prx_top`` (31 groups) in 32.4 minutes, with the record 20 of 20. The machine that held this run's build folder was replaced before the top's release report was excerpted, so its mutant and coverage figures are not quoted here; the README's figures for the top's own bench (27 of 30 and 16 of 20) come from run 018's release run.
+
 Not done
 --------
 
