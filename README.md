@@ -51,7 +51,7 @@ Closed:
 Open:
 
 - Which endpoints make the difference of 12 in `excepted_endpoints` between run 017's hand-built top (2,504) and the committed flow's top of runs 018 and 019 (2,492) was not traced.
-- The ECO loop's rule that a failing flat clock tree alone calls for a round (commit `e703abc`) has not been the only reason for a round: in runs 018 and 019, round 2 began with ring SRAM 1 leading its readers by 0.174 ns while sign-off also asked for three electrical items.
+- The ECO loop's rule that a failing flat clock tree alone calls for a round (commit `e703abc`) has not been the only reason for a round: in runs 018 and 019, round 2 began with ring SRAM 1 leading its readers by 0.174 ns while sign-off also asked for three electrical items. tests/test_eco_loop.py runs the loop's own script with stand-ins for sign-off's timing run, the flat clock tree check and the round, and shows that rule starting a round alone (and that a loop without it would end at round 1); no full run has yet exercised it.
 - Our flat timing reads the flow platform's cell Liberty (revision 0.1.3), the one the flow and sign-off use. On the kit's newer copy under libs.ref (revision 0.1.4) the cells read about 4% slower at the slow corner, and run 014's worst partition path read -0.254 ns there. `PRX_FLAT_CELLS=kit` times the same netlists on 0.1.4: on run 018 it fails setup in func and mbist at the slow corner by 0.296 ns (TNS -2.218 ns), at the partition's setup multiplier in `u_part2`, and passes the other 16 items (hold +0.043 ns at the fast corner). The design is signed off on 0.1.3, the library the flow and the sign-off command read; a move to 0.1.4 would need that path shortened first.
 - The hand-off folder of release 1.0 (run 017, commit `ad92be7`) holds top timing models whose `core_clk` maximum clock tree arcs lack the partitions' own tree (slow corner: 1.937 ns rising maximum under a 3.719 ns minimum), a fault of OpenROAD's `write_timing_model` that the hand-off flow corrects since commit `d1fc3d5`; run 018's folder has the corrected models.
 - At the top, BIST is started at four points of the traffic. The partition bench starts it at every cycle of one pass and of two queued passes (`test=part_bist_sweep`), but no run starts it at every cycle of a packet held in the send buffer, and the ports cannot show that both SRAM ports idle around each change of `A_BIST_EN`. The bench's check on core-ready's timing leans on the two-stage `hclk` synchronizer and the register behind `STATUS`, which the specification does not state. The ingress FIFO never holds more than one codeword within the specification, so the runs at 9 and 15 entries take resets and a BIST start with the pointers there rather than a full FIFO (doc/verification.rst).
