@@ -29,3 +29,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 018-clean-build,prx_top in one uninterrupted make signoff of f56fac5 after its repair round and two ECO rounds: 30 groups pass and the record fails (excepted_endpoints 2492 against run 017's 2504),0.165,0.000,0.068,0,0,399631
 019-clean-build,prx_part signed off (PASS) in one uninterrupted make signoff of 0843600; databases and figures equal to run 018's,0.037,0.000,0.081,0,0,435670
 019-clean-build,prx_top signed off (PASS; record 20 of 20) in one uninterrupted make signoff of 0843600 after its repair round and two ECO rounds; final database equal to run 018's,0.165,0.000,0.068,0,0,399631
+020-clean-build,prx_part signed off (PASS; record 19 of 19) in one uninterrupted make signoff of b10e020 with the grown benches; release run PASS; figures equal to run 019's,0.037,0.000,0.081,0,0,435670
+020-clean-build,prx_top signed off (PASS; record 20 of 20) in one uninterrupted make signoff of b10e020 after its repair round and two ECO rounds; release run PASS; picture equal to run 019's,0.165,0.000,0.068,0,0,399631

@@ -4,7 +4,7 @@ Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-acce
 
 ![The final top of run 019 with the partitions' layout merged in](runs/prx_top_layout019.png)
 
-**Status: signed off, release 1.1 — one uninterrupted `make signoff` of a clean checkout gives SIGNOFF PASS at both levels, the record compare included, and every own check passes (run 019, commit `0843600`). Release 1.1 is declared at commit `f68c017` (doc/plan.rst, Release 1.1).** Run 019 (runs/019-clean-build.rst) is `make signoff` in a fresh clone of commit `0843600`, whose layout flow, RTL, constraints and sign-off configurations are release 1.1's, with an empty build folder, started once and left alone (255.9 minutes, make's status 0). It gives SIGNOFF PASS prx_part (30 groups, record 19 of 19) and SIGNOFF PASS prx_top (31 groups, record 20 of 20), and `make own-checks`, its last step, passes every item: flat timing 18 of 18, the clock tree 26 of 26, the summed IR drop 10 of 10 and the outline 4 of 4, and four-state and scan pass on both final netlists. Its final databases of both levels are byte for byte those of run 018 (runs/018-clean-build.rst), the first uninterrupted `make signoff` (commit `f56fac5`), whose top failed only the compare with run 017's record (`excepted_endpoints` 2,492 against 2,504) and whose figures were then recorded (commit `f68c017`). On run 018's databases both levels' release runs pass (partition 30 groups; top 31 groups, 27 of 30 and 16 of 20 mutants caught by its own bench), and the hand-off folder (`make handoff HANDOFF_RUN=018`) names `f68c017` and passes its check, 25 of 25 items, with the top's timing models' clock tree arcs corrected (doc/integration.rst). The figures below come from run 019 and commit `0843600`, and equal run 018's. RTL freeze was declared at commit `5f5ca33`; two changes followed, for a failing test and for a flat timing miss (doc/plan.rst, RTL freeze). The benches have grown since `0843600` (doc/verification.rst), and no `make signoff` has yet run with them. On run 019's databases, at commit `688d6fe` with the grown benches, both levels' release runs pass: the partition with 30 groups, 26 of 30 and 16 of 20 mutants caught by its own bench, and the top with 31 groups and its record 20 of 20 (runs/019-clean-build.rst).
+**Status: signed off, release 1.1 — one uninterrupted `make signoff` of a clean checkout gives SIGNOFF PASS at both levels, the record compare included, and every own check passes (run 020, commit `b10e020`, with the grown benches; before it run 019, commit `0843600`). Release 1.1 is declared at commit `f68c017` (doc/plan.rst, Release 1.1).** Run 019 (runs/019-clean-build.rst) is `make signoff` in a fresh clone of commit `0843600`, whose layout flow, RTL, constraints and sign-off configurations are release 1.1's, with an empty build folder, started once and left alone (255.9 minutes, make's status 0). It gives SIGNOFF PASS prx_part (30 groups, record 19 of 19) and SIGNOFF PASS prx_top (31 groups, record 20 of 20), and `make own-checks`, its last step, passes every item: flat timing 18 of 18, the clock tree 26 of 26, the summed IR drop 10 of 10 and the outline 4 of 4, and four-state and scan pass on both final netlists. Its final databases of both levels are byte for byte those of run 018 (runs/018-clean-build.rst), the first uninterrupted `make signoff` (commit `f56fac5`), whose top failed only the compare with run 017's record (`excepted_endpoints` 2,492 against 2,504) and whose figures were then recorded (commit `f68c017`). On run 018's databases both levels' release runs pass (partition 30 groups; top 31 groups, 27 of 30 and 16 of 20 mutants caught by its own bench), and the hand-off folder (`make handoff HANDOFF_RUN=018`) names `f68c017` and passes its check, 25 of 25 items, with the top's timing models' clock tree arcs corrected (doc/integration.rst). The figures below come from run 019 and commit `0843600`, and equal run 018's. RTL freeze was declared at commit `5f5ca33`; two changes followed, for a failing test and for a flat timing miss (doc/plan.rst, RTL freeze). The benches have grown since `0843600` (doc/verification.rst). Run 020 (runs/020-clean-build.rst) is `make signoff` in a fresh clone of commit `b10e020`, which holds them, on an empty build folder (122 minutes on a new machine, make's status 0): SIGNOFF PASS prx_part (30 groups, record 19 of 19) and SIGNOFF PASS prx_top (31 groups, record 20 of 20), the same two ECO rounds, every own check passing with run 019's figures, and final layouts whose pictures equal run 019's byte for byte; on its databases both release runs pass (partition 30 groups, 26 of 30 and 16 of 20 by its own bench, 98.9% and 96.7%; top 31 groups, 27 of 30 and 16 of 20, 96.6% and 95.3%). The figures below, measured in run 019, are those of run 020. On run 019's databases, at commit `688d6fe` with the grown benches, both levels' release runs pass: the partition with 30 groups, 26 of 30 and 16 of 20 mutants caught by its own bench, and the top with 31 groups and its record 20 of 20 (runs/019-clean-build.rst).
 
 ## Targets and results
 
