@@ -44,10 +44,11 @@ set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
 # Every partition port is registered inside with no logic between pin and
-# register, and the top registers its side too. Each side of the boundary gets
-# 40% of the period outside the partition, so the top keeps 40% for its own
-# clock-to-output and channel wire and 20% is left for the skew between the
-# partition's tree and the top's.
+# register. The top drives each input straight from a register of its own and
+# takes each output through its own logic into its registers. Each side of the
+# boundary gets 40% of the period outside the partition, so the top keeps 40%
+# for its clock-to-output or logic and the channel wire, and 20% is left for
+# the skew between the partition's tree and the top's.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
 set port_budget [expr {0.4 * $core_period}]

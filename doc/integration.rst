@@ -603,7 +603,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, and it runs memor
      - 1111 and every other code
      - 1 bit
 
-Fail bit ``4P + i`` belongs to SRAM ``i`` of partition ``P`` (delay line, coefficient bank 0, coefficient bank 1, state store), bit 16 to ring 0 and bit 17 to ring 1. A run is started by shifting 1 into ``MBIST_CTRL`` and is then polled through ``MBIST_STATUS`` until done is 1. The fail bits read 0 until done has been seen. A run stops the traffic, drains it, discards highway codewords while it lasts and clears the rings and the slots' state, so every call must be enabled again afterwards. A start during a run is ignored. The same run can be started and read over AHB (``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FAIL``).
+Fail bit ``4P + i`` belongs to SRAM ``i`` of partition ``P`` (delay line, coefficient bank 0, coefficient bank 1, state store), bit 16 to ring 0 and bit 17 to ring 1. A run is started by shifting 1 into ``MBIST_CTRL`` and is then polled through ``MBIST_STATUS`` until done is 1. The fail bits read 0 until done has been seen. A run stops the traffic, drains it, discards highway codewords while it lasts and clears the rings and the slots' state, so every call must be enabled again afterwards. A start during a run is ignored, and so is a TAP start while ``core_rst_n`` is low or whose level is still high after it (``jtag_tck`` stopped in Run-Test/Idle after Update-DR). The same run can be started and read over AHB (``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FAIL``).
 
 Sign-off simulates every bench run on the final netlist of ``prx_top``, and two of them end with BIST. The ``bist`` run starts BIST three times: from the TAP in traffic, over AHB with a TAP reset during the run, and from the TAP with stuck bits planted in nine SRAMs (fail bits 0x1A5A5). The ``heads`` run starts it over AHB with stuck bits in the other nine (0x25A5A). After each start the bench tries a second start through the TAP, polls ``MBIST_STATUS`` through the TAP until done, and compares the fail bits there and over AHB with those expected. Both runs pass from three seeds and from all-ones power-up, and they print these lines:
 

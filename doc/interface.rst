@@ -92,7 +92,7 @@ A word transfers on each rising edge of ``core_clk`` at which ``egr_valid`` and 
 
 A packet carries the ``L`` octets of one call whose frame sequence numbers run from ``q0``, a multiple of ``L``, to ``q0 + L - 1``. The first octet is in ``egr_data[7:0]``, the next in [15:8] and so on, four to a word, and bytes past the packet's end are 0. A packet of ``L`` octets takes ``ceil(L / 4)`` words, and ``egr_last`` is high on its last word. ``egr_call`` is the call number on every word.
 
-- A packet becomes pending when the octet with ``seq = q0 + L - 1`` is written to the call's ring and that octet is fresh (doc/plan.rst, slot control). A packet whose last octet is not fresh is never sent.
+- A packet becomes pending when the octet with ``seq = q0 + L - 1`` is written to the call's ring with ``dec_count >= L - 1``, that is, when its slot has decided at least ``L`` octets since it was last cleared (specification, Slot control). ``L`` is the length in force in the cycle in which that octet reaches the ring. A packet whose last octet comes with a lower count is never sent.
 - The packer moves pending packets, one at a time, into a send buffer and clears their pending bit at that moment. A packet in the send buffer always leaves whole and in order, however long ``egr_ready`` stays low.
 - When an octet arrives for a call whose packet is still pending, that is, not yet in the send buffer, the pending packet is dropped, ``OVERRUNS`` increments, ``IRQ.overrun`` is set, and the new octet is then handled as usual.
 - The order in which pending packets of different calls leave is free. Packets of one call leave in sequence order.
@@ -100,7 +100,7 @@ A packet carries the ``L`` octets of one call whose frame sequence numbers run f
 Partition ports
 ---------------
 
-Every partition port is registered inside the partition with no logic between the pin and the register.
+Every partition port is registered inside the partition with no logic between the pin and the register. The top drives every partition input straight from a register of its own, except the test controls and scan chains, which come from the top's ports, and ``core_rst_n``, which passes the test-mode bypass of the top's reset synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +117,9 @@ Every partition port is registered inside the partition with no logic between th
    * - ``cw_ready``
      - out
      - the partition can take a codeword
-   * - ``dec_valid``, ``dec_octet[7:0]``, ``dec_slot[5:0]``, ``dec_seq[3:0]``, ``dec_fresh``
+   * - ``dec_valid``, ``dec_octet[7:0]``, ``dec_slot[5:0]``, ``dec_seq[3:0]``, ``dec_count[3:0]``
      - out
-     - decision
+     - decision, with ``dec_count = min(n, 16) - 1`` for the slot's octet count ``n`` after this decision
    * - ``dec_ready``
      - in
      - the top can take a decision
@@ -147,7 +147,7 @@ Handshakes
 
 Because both sides register the ports, every handshake across the partition boundary uses one-cycle pulses and a ready level that grants permission ahead.
 
-- Codewords: the dealer pulses ``cw_valid`` for one cycle per codeword, with its fields, and only in a cycle in which ``cw_ready`` is high. The partition takes every codeword sent so. ``cw_ready`` is low during reset, the initialisation sweep, BIST and the sweep after it.
+- Codewords: the dealer pulses ``cw_valid`` for one cycle per codeword from a register, with its fields held in that cycle. ``cw_valid`` may be high only in a cycle that follows two cycles with ``cw_ready`` high and one with ``cw_valid`` low. The partition takes every codeword sent so. ``cw_ready`` is low during reset, the initialisation sweep, BIST and the sweep after it.
 - Decisions: the partition pulses ``dec_valid`` for one cycle per decision, and only in a cycle two cycles after one in which ``dec_ready`` was high, because both ends register the port. The top must take every decision sent so, so it drops ``dec_ready`` while it can still take three more. Decisions leave at most every other cycle, and those of one slot in frame order.
 - Registers: the top pulses ``reg_req`` for one cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``. The partition answers with a one-cycle ``reg_ack``, with ``reg_rdata`` valid in that cycle for a read and 0 for a write. The top sends no new request before the acknowledge. The acknowledge comes within 64 cycles, later only while a write is held (below).
 - BIST: ``bist_start`` is a one-cycle pulse. ``bist_done`` falls within two cycles of it and rises when the run and the sweep after it have ended. ``bist_fail`` is cleared at the start and is stable from at least one cycle before ``bist_done`` rises until the next start.
@@ -180,10 +180,6 @@ Partition registers
      - ``PASSES``
      - read
      - [31:0] passes since reset, wrapping
-   * - 0x204
-     - ``PLEN``
-     - read, write
-     - [2:0] packet length code
    * - 0x205
      - ``INFO``
      - read
@@ -265,7 +261,7 @@ Registers in the ``hclk`` domain answer with no wait state. Every other register
      - as the partition
      - partition ``P``'s ``reg_addr`` A (0 to 0x3FF)
 
-Other addresses read 0, ignore writes and answer OKAY, with no wait state and whether or not the core is ready. A write to ``CTRL`` that changes the effective packet length drops every pending packet without counting it as an overrun. A write to ``CTRL`` also writes its packet length code into ``PLEN`` of all four partitions before the transfer completes. ``ahb_irq`` is ``IRQ.overrun`` and ``CTRL[8]``, synchronized into ``hclk``.
+Other addresses read 0, ignore writes and answer OKAY, with no wait state and whether or not the core is ready. A write to ``CTRL`` that changes the effective packet length drops every pending packet without counting it as an overrun. ``ahb_irq`` is ``IRQ.overrun`` and ``CTRL[8]``, synchronized into ``hclk``.
 
 Call ``c`` is slot ``c[7:2]`` of partition ``c[1:0]``, so its state word ``w`` lies at 0x4000 + 0x1000 ``c[1:0]`` + 32 ``c[7:2]`` + 4 ``w``.
 
@@ -293,12 +289,14 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures ``00
      - 1111, and every unlisted code
      - 1 bit
 
-Only the done bit crosses into ``tck`` through a synchronizer. The fail bits are held data, settled before done rises, and are captured with it.
+Update-DR of ``MBIST_CTRL`` with 1 raises the start level from the rising edge of ``jtag_tck`` that leaves Update-DR until the next rising edge. Only the done bit crosses into ``tck`` through a synchronizer. The fail bits are held data, settled before done rises, and are captured with it.
 
 Memory BIST
 ~~~~~~~~~~~
 
-A run starts from ``MBIST_CTRL`` or from the TAP. The controller first lowers core-ready, so the ingress discards codewords, stops the dealer and flushes the codewords already in the FIFO, lets every pass in flight end and the gather take its decisions, and lets a packet in the send buffer leave. The drain lasts a fixed 512 cycles from the start, which covers every pass and decision in flight, and the packer then waits for the send buffer to empty, however long ``egr_ready`` stays low. Packets still pending are dropped without counting. It then starts the four partitions' engines and tests the two ring SRAMs with March C-. When all have ended it marks every ring empty (all pending bits cleared), and raises core-ready once the partitions' sweeps end. Calls must be enabled again after a run, because the sweep clears the state store. A start while a run is in progress is ignored. A start from the TAP during the sweep after a core reset is kept and runs once the sweep ends.
+A run starts from ``MBIST_CTRL`` or from the TAP. The controller first lowers core-ready, so the ingress discards codewords, stops the dealer and flushes the codewords already in the FIFO, lets every pass in flight end and the gather take its decisions, and lets a packet in the send buffer leave. The drain lasts a fixed 512 cycles from the start, which covers every pass and decision in flight, and the packer then waits for the send buffer to empty, however long ``egr_ready`` stays low. Packets still pending are dropped without counting. It then starts the four partitions' engines and tests the two ring SRAMs with March C-. When all have ended it marks every ring empty (all pending bits cleared), and raises core-ready once the partitions' sweeps end. Calls must be enabled again after a run, because the sweep clears the state store. A start while a run is in progress is ignored.
+
+The controller takes a start from the TAP at the rise of its level, and treats the level as high during a core reset. A TAP start while ``core_rst_n`` is low, or one whose level is still high when the reset ends (``jtag_tck`` stopped in Run-Test/Idle after Update-DR), is therefore ignored. A TAP start that rises after the third rising edge of ``core_clk`` following the release of ``core_rst_n`` is kept, also during the sweep, and runs once the sweep ends.
 
 Resets
 ------
@@ -328,6 +326,7 @@ The core and highway resets are released through two-stage synchronizers, so the
 
 - AHB: a transfer whose address phase is sampled at the first rising edge of ``ahb_hclk`` after ``ahb_hresetn`` rises is taken. A transfer that needs the core gets ERROR until core-ready rises.
 - TAP: the first rising edge of ``jtag_tck`` after ``jtag_trst_n`` rises already follows ``jtag_tms``.
-- Highway: the capture registers at the pins have no reset, so a codeword at the first edge after the release is kept. It is then discarded as usual if it comes before the first slot 0.
-- A core reset zeroes ``DISCARDS`` when its clear reaches the highway side. Codewords discarded from then on are counted, those of the reset's own cycles included. Codewords already in the FIFO when it is cleared are lost without being counted.
+- Highway: the capture registers at the pins have no reset, and the highway reset clears neither the highway side's copy of core-ready nor that of the core's FIFO clear. A codeword at the first edge after the release is therefore kept while the core is ready, also after a core reset that ended during the highway reset. It is then discarded as usual if it comes before the first slot 0.
+- A core reset zeroes both halves of ``DISCARDS``. The highway side restarts its count when the reset's clear reaches it, and codewords discarded from then on are counted, those of the reset's own cycles included. Codewords already in the FIFO when it is cleared are lost without being counted.
+- A highway reset zeroes both halves of ``DISCARDS`` within four ``core_clk`` cycles of ``tdm_rst_n`` falling, and they stay 0 while it lasts.
 - Core: the partitions' sweep follows, and core-ready rises only after it.

@@ -196,7 +196,7 @@ Back-to-back passes
 
 The next pass may start in cycle 32, and normally does when its codeword is queued. Its filter reads group ``f`` in its cycle ``f + 2``, which is our cycle ``34 + f``, while we write group ``f + 11`` there. The distance is odd, so the banks differ. A start in cycle 33 or 35 would make the distance even and put a read and a write in one bank, so the controller holds a start in those two cycles and lets it go in cycle 34 or from 36 on. The delay line has no conflict, because our last read is in cycle 29 and the next pass writes in its cycle 2. The lanes' multiply stage moves from our update (cycles 20 to 35) to the next filter (from its cycle 4, our 36) without a gap.
 
-A codeword of the slot whose pass is in flight waits in the queue until that pass has written its state back, so a pass never reads state or samples that an earlier pass has not yet stored.
+A codeword of the slot whose pass is in flight waits in the queue until that pass has written its state back, so a pass never reads state or samples that an earlier pass has not yet stored, and its start after that is free.
 
 State read-ahead and setup
 --------------------------

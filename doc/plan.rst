@@ -116,16 +116,30 @@ Detector
 
 The decision-feedback detector runs after the slicer on every pass of an enabled slot, and updates the stored state that the next pass uses.
 
-Pad. A decision whose received level sits on the assumed level set confirms the pad estimate, and one that falls between levels counts against it. When ``m* >= 16``, ``pad_stat`` rises by 1 if ``|A - Lp(m*)| <= Lp(m*) >> 6`` and otherwise falls by 1. ``pad_stat`` is signed 6 bits and saturates at -32 and 31. When it reaches -24, the estimate moves to the next pad code (0, 1, 2, then 0 again) and ``pad_stat`` returns to 0. A nearest-level slicer keeps ``|A - Lp(m*)|`` within half a level step, about 3% of the level, whatever the pad, so a threshold on the sign of the difference would never fire. The on-grid test of 1.6% separates a right estimate, where equalized levels land on the grid, from a wrong one, where they spread across the step.
+Pad. A digital pad in the network translates codewords (it decodes, scales by its gain and encodes to the nearest level), so every received codeword lies on the G.711 grid whatever the pad. The distance of a decision from its level therefore says nothing about the estimate, and we judge it from the top of the code range instead. A line with more pad than the estimate never reaches the top eighth of the codes (6 dB below ``L(127)`` lies near ``L(111)``, 3 dB below near ``L(118)``), and a line with less pad sends levels above the top of the assumed set. Only decisions with ``m* >= 96`` change ``pad_stat``:
 
-Robbed bit. For phase ``h = mframe mod 6``, the 3-bit counter ``rb_cnt[h]`` rises by 1 (saturating at 7) when ``mf`` is even, and otherwise falls by 2 (saturating at 0). After the change the flag ``rb_flag[h]`` is set if ``rb_cnt[h]`` is 7 and cleared if it is 3 or less.
+- it falls by 8 if ``A > Lp(m*) + (Lp(m*) >> 4)``,
+- otherwise it rises by 8 if ``m* >= 120``,
+- otherwise it falls by 1.
+
+``pad_stat`` is signed 6 bits and saturates at -32 and 31. Whenever ``pad_stat`` is -32 after the pass's step, the estimate moves to the next pad code (0, 1, 2, then 0 again) and ``pad_stat`` returns to 0. This holds for any value that put it there, a host-written one included, and also in a pass with ``m* < 96``. Pad code 3 is treated as 0, so it moves to 1 this way, and a pass that keeps it writes 0.
+
+With a unit-pulse filter, adaptation off and uniformly random levels, the estimate must reach the line's pad (0, 3 or 6 dB) from the cleared state within 1,500 frames in both laws, and then stay there. With uniformly random levels at the estimated pad, one decision in 16 lies in the top eighth and three in 16 lie in codes 96 to 119, so ``pad_stat`` rises on average. Note that a line whose traffic uses codes 120 to 127 less than one eighth as often as codes 96 to 119 drifts down and hunts. Note also that a clean line can start one false hunt from the cleared state when its first decisions in codes 96 to 119 outnumber those in the top eighth by 32 (the model shows it on 4 of 20,000 lines of 3,000 uniformly random codewords). The estimate then steps through codes 1 and 2 back to 0 within a few hundred frames.
+
+Robbed bit. A robbed-bit frame forces line bit 0 to 1, so only even ``m`` arrive in it. We test one candidate phase ``rb_phase`` at a time and flag it after 24 even full-set decisions in a row in that phase. Half of the decisions of a clean line of random codewords are odd, so such a line is practically never flagged. For the pass in phase ``h = mframe mod 6`` with full-set decision ``mf``:
+
+- If ``rb_flag[h]`` is set, an even ``mf`` clears ``rb_strike[h]``. An odd ``mf`` sets ``rb_strike[h]``, or clears both ``rb_flag[h]`` and ``rb_strike[h]`` if ``rb_strike[h]`` was already set. If ``h`` is also the candidate, the candidate moves to ``(h + 1) mod 6`` and ``rb_run`` returns to 0.
+- Otherwise, if ``h`` is the candidate, an even ``mf`` increments ``rb_run``. When ``rb_run + 1`` is 24 or more (a host-written value up to 31 included), the pass sets ``rb_flag[h]`` and clears ``rb_strike[h]`` instead, returns ``rb_run`` to 0 and moves the candidate to ``(h + 1) mod 6``. An odd ``mf`` returns ``rb_run`` to 0 and moves the candidate to ``(h + 1) mod 6``.
+- A pass in any other phase leaves the robbed-bit state alone.
+
+A flag is thus cleared only by two odd decisions in a row in its phase, which a robbed phase with occasional decision errors seldom gives. Candidates 6 and 7 are treated as 0, and a pass writes back the candidate it used. The slicer reads the flags as stored before the pass.
 
 Slot control
 ~~~~~~~~~~~~
 
 - A pass of a disabled slot writes the codeword into the delay line, advances the head, clears ``enabled_seen`` and changes nothing else. It sends no decision, and its update writes the coefficients back unchanged (``g = 0``).
 - A pass of an enabled slot with ``enabled_seen`` clear, or whose restart tag differs from ``restart_seen``, clears the slot first. Clearing sets ``c[0] = 16384`` and every other tap to 0, and sets ``e_prev``, ``y_prev``, the decision history, the detector state and the octet count to 0. The pass then runs normally from that state and sets ``enabled_seen`` and ``restart_seen``. The delay line and head are not cleared.
-- Each decision of an enabled slot increments the octet count (16 bits, saturating). The decision is fresh when the count after the increment is at least ``(seq mod L) + 1``, where ``L`` is the packet length. So the last octet of a packet is fresh only when every octet of that packet was decided since the slot was last cleared.
+- Each decision of an enabled slot increments the octet count (16 bits, saturating). The decision carries the count after the increment as ``dec_count = min(count, 16) - 1``. The egress packer judges a packet complete by it, against the packet length in force when the packet's last octet reaches the ring (interface specification), so a packet is sent only when every octet in it was decided since the slot was last cleared. The partition itself holds no packet length.
 
 Partition
 ---------
@@ -185,7 +199,7 @@ State words
      - the last four decided octets, newest in [7:0]
    * - 5 detector
      - pass
-     - [1:0] pad estimate, [7:2] ``pad_stat``, [13:8] ``rb_flag[5:0]``, [31:14] ``rb_cnt[h]`` at bits ``14 + 3h + 2 : 14 + 3h``
+     - [1:0] pad estimate, [7:2] ``pad_stat``, [13:8] ``rb_flag[5:0]``, [19:14] ``rb_strike[5:0]``, [22:20] ``rb_phase``, [27:23] ``rb_run``
    * - 6 count
      - pass
      - [15:0] octet count since the slot was cleared

@@ -18,16 +18,18 @@ Pass steps, one function each:
     slicer(u, law, pad, robbed) -> (sign, m_star, m_full, v)
     detector(state, magnitude, m_star, m_full, law, phase) -> None, updates state
     update(coefs, e_prev, mu, adapt, regressor) -> new coefs
-    DetectorState(word): pad, pad_stat, rb_flag, rb_cnt[6], word() packs state word 5
+    DetectorState(word): pad, pad_stat, rb_flag, rb_strike, rb_phase, rb_run,
+        word() packs state word 5
 
 State word numbers are CONTROL, STEP, HISTORY, SHAPING, DECISIONS, DETECTOR,
 COUNT and SPARE. PACKET_LENGTH maps a packet length code to L.
 
 Partition (64 slots):
-    codeword(slot, code, seq, mframe) -> None (disabled) or (octet, fresh)
+    codeword(slot, code, mframe) -> None (disabled) or (octet, count),
+        count being min(octet count, 16) - 1 as on dec_count
     host_write(slot, word, value), host_read(slot, word) -> int
     reg_write(addr, value), reg_read(addr) -> int, or None where not modelled
-    plen, passes, sweep(), reset()
+    passes, sweep(), reset()
     images() -> {"dline", "coef0", "coef1", "state"}, load_images(images)
 
 Chip (256 calls, four partitions):
@@ -44,7 +46,7 @@ Chip (256 calls, four partitions):
     A ring image holds call c's octets 4w to 4w + 3 at address {c[6:0], w}.
 
 write_hex(path, words, width, first_line) writes a $readmemh file.
-Run `prx_model.py --selftest` for the table and slicer checks.
+Run `prx_model.py --selftest` for the table, slicer and detector checks.
 """
 
 import argparse
@@ -206,19 +208,22 @@ def slicer(u, law, pad, robbed):
 class DetectorState:
     """Pad estimate, pad statistic and robbed-bit state, as in state word 5."""
 
-    __slots__ = ("pad", "pad_stat", "rb_flag", "rb_cnt")
+    __slots__ = ("pad", "pad_stat", "rb_flag", "rb_strike", "rb_phase", "rb_run")
 
     def __init__(self, word=0):
         self.pad = word & 3
         self.pad_stat = signed(word >> 2, 6)
         self.rb_flag = (word >> 8) & 63
-        self.rb_cnt = [(word >> (14 + 3 * h)) & 7 for h in range(6)]
+        self.rb_strike = (word >> 14) & 63
+        self.rb_phase = (word >> 20) & 7
+        self.rb_run = (word >> 23) & 31
 
     def word(self):
-        value = self.pad | (self.pad_stat & 63) << 2 | self.rb_flag << 8
-        for h in range(6):
-            value |= self.rb_cnt[h] << (14 + 3 * h)
-        return value
+        return (self.pad | (self.pad_stat & 63) << 2 | self.rb_flag << 8 | self.rb_strike << 14
+                | self.rb_phase << 20 | self.rb_run << 23)
+
+
+RB_RUN = 24
 
 
 def detector(state, magnitude, m_star, m_full, law, phase):
@@ -226,28 +231,48 @@ def detector(state, magnitude, m_star, m_full, law, phase):
     pad = 0 if state.pad == 3 else state.pad
 
     # pad statistic
-    if m_star >= 16:
+    stat = state.pad_stat
+    if m_star >= 96:
         lp = PADDED[law][pad][m_star]
-        if abs(magnitude - lp) <= lp >> 6:
-            state.pad_stat = min(state.pad_stat + 1, 31)
+        if magnitude > lp + (lp >> 4):
+            stat = max(stat - 8, -32)
+        elif m_star >= 120:
+            stat = min(stat + 8, 31)
         else:
-            state.pad_stat = max(state.pad_stat - 1, -32)
-    if state.pad_stat <= -24:
+            stat = max(stat - 1, -32)
+    if stat <= -32:
         pad = (pad + 1) % 3
-        state.pad_stat = 0
+        stat = 0
     state.pad = pad
+    state.pad_stat = stat
 
     # robbed-bit statistic
-    count = state.rb_cnt[phase]
-    if m_full & 1:
-        count = max(count - 2, 0)
-    else:
-        count = min(count + 1, 7)
-    state.rb_cnt[phase] = count
-    if count == 7:
-        state.rb_flag |= 1 << phase
-    elif count <= 3:
-        state.rb_flag &= ~(1 << phase)
+    bit = 1 << phase
+    candidate = state.rb_phase if state.rb_phase < 6 else 0
+    following = (phase + 1) % 6
+    if state.rb_flag & bit:
+        if not m_full & 1:
+            state.rb_strike &= ~bit
+        elif state.rb_strike & bit:
+            state.rb_flag &= ~bit
+            state.rb_strike &= ~bit
+        else:
+            state.rb_strike |= bit
+        if phase == candidate:
+            candidate = following
+            state.rb_run = 0
+    elif phase == candidate:
+        if m_full & 1:
+            candidate = following
+            state.rb_run = 0
+        elif state.rb_run + 1 >= RB_RUN:
+            state.rb_flag |= bit
+            state.rb_strike &= ~bit
+            candidate = following
+            state.rb_run = 0
+        else:
+            state.rb_run += 1
+    state.rb_phase = candidate
 
 
 def update(coefs, e_prev, mu, adapt, regressor):
@@ -268,7 +293,6 @@ class Partition:
     """One partition: 64 slots, its four stores and its own registers."""
 
     def __init__(self):
-        self.plen = 0
         self.passes = 0
         self.sweep()
 
@@ -280,7 +304,6 @@ class Partition:
 
     def reset(self):
         """Core reset: registers to their reset values, then the sweep."""
-        self.plen = 0
         self.passes = 0
         self.sweep()
 
@@ -308,10 +331,7 @@ class Partition:
         return self.state[slot * 8 + word]
 
     def reg_write(self, addr, value):
-        if addr & 0x200:
-            if addr == 0x204:
-                self.plen = value & 7
-        else:
+        if not addr & 0x200:
             self.state[addr & 0x1FF] = value & MASK32
 
     def reg_read(self, addr):
@@ -320,8 +340,6 @@ class Partition:
             return self.state[addr & 0x1FF]
         if addr == 0x203:
             return self.passes & MASK32
-        if addr == 0x204:
-            return self.plen
         if addr in (0x200, 0x201, 0x202, 0x205):
             return None
         return 0
@@ -355,8 +373,8 @@ class Partition:
 
     # pass
 
-    def codeword(self, slot, code, seq, mframe):
-        """Run the slot's pass. Return None for a disabled slot, else (octet, fresh)."""
+    def codeword(self, slot, code, mframe):
+        """Run the slot's pass. Return None for a disabled slot, else (octet, count)."""
         self.passes += 1
         base = slot * 8
         control = self.state[base + CONTROL]
@@ -417,13 +435,12 @@ class Partition:
         self.write_coefs(slot, coefs)
         self.write_line(slot, head, code)
         count = min(count + 1, 0xFFFF)
-        fresh = count >= (seq % PACKET_LENGTH[self.plen]) + 1
         self.state[base + HISTORY] = (head + 1) & 63 | 0x40 | restart << 8 | (e & 0xFFFF) << 16
         self.state[base + SHAPING] = y & 0xFFFF
         self.state[base + DECISIONS] = (decisions << 8 | octet) & MASK32
         self.state[base + DETECTOR] = state.word()
         self.state[base + COUNT] = count
-        return octet, fresh
+        return octet, min(count, 16) - 1
 
 
 # CHIP
@@ -493,7 +510,7 @@ class Chip:
         if not self.synced:
             self.unsynced_discards += 1
             return []
-        result = self.partitions[slot & 3].codeword(slot >> 2, code, self.seq, mframe)
+        result = self.partitions[slot & 3].codeword(slot >> 2, code, mframe)
         if result is None:
             return []
         return self._octet(slot, self.seq, *result)
@@ -507,7 +524,7 @@ class Chip:
 
     # egress
 
-    def _octet(self, call, seq, octet, fresh):
+    def _octet(self, call, seq, octet, count):
         if self.pending[call] is not None:
             self.pending[call] = None
             self.overruns = (self.overruns + 1) & MASK32
@@ -515,7 +532,7 @@ class Chip:
             self.irq = 1
         self.ring[call][seq] = octet
         length = self.packet_length
-        if not fresh or seq % length != length - 1:
+        if count < length - 1 or seq % length != length - 1:
             return []
         self.pending[call] = seq - length + 1
         if self.egress_hold:
@@ -551,9 +568,9 @@ class Chip:
         self._check(addr)
         value &= MASK32
         if addr == 0x0100:
+            if PACKET_LENGTH[value & 7] != self.packet_length:
+                self.pending = [None] * 256
             self.ctrl = value & 0x107
-            for part in self.partitions:
-                part.plen = value & 7
         elif addr == 0x0104:
             if value & 1:
                 self.irq = 0
@@ -708,20 +725,46 @@ def selftest(seed=1):
         codes = [rng.randrange(256) for _ in range(24)]
         if law == MU_LAW:
             codes = [0xFF if c == 0x7F else c for c in codes]
-        got = [part.codeword(5, c, n & 15, n)[0] for n, c in enumerate(codes)]
+        got = [part.codeword(5, c, n)[0] for n, c in enumerate(codes)]
         checks.check("unit-pulse decisions law %d" % law, got == codes)
+
+    # detector on unit-pulse lines
+    for law in (MU_LAW, A_LAW):
+        for line_pad in (0, 1, 2):
+            state = DetectorState()
+            for n in range(1500):
+                m = nearest(PADDED[law][line_pad][rng.randrange(128)], law, 0, False)
+                _, m_star, m_full, _ = slicer(LEVEL[law][m], law, state.pad, 0)
+                detector(state, LEVEL[law][m], m_star, m_full, law, n % 6)
+            checks.check("pad estimate law %d line pad %d" % (law, line_pad), state.pad == line_pad,
+                         "estimate %d" % state.pad)
+        for robbed in (None, 5):
+            state = DetectorState()
+            flags = 0
+            for n in range(3000):
+                phase = n % 24 % 6
+                code = rng.randrange(256) | (phase == robbed)
+                magnitude = abs(EXPAND[law][code])
+                _, m_star, m_full, _ = slicer(magnitude, law, state.pad, state.rb_flag >> phase & 1)
+                detector(state, magnitude, m_star, m_full, law, phase)
+                flags |= state.rb_flag
+            want = 0 if robbed is None else 1 << robbed
+            checks.check("robbed-bit flags law %d robbed phase %s" % (law, robbed), flags == want,
+                         "flags 0x%02x" % flags)
+    state = DetectorState(0xFFFFFFFF)
+    checks.check("detector word", state.word() == 0x0FFFFFFF and DetectorState(state.word()).word() == state.word())
 
     # images
     part = Partition()
     part.host_write(9, CONTROL, 5)
     part.host_write(9, STEP, 0x0C1000)
     for n in range(70):
-        part.codeword(9, rng.randrange(256), n & 15, n % 24)
+        part.codeword(9, rng.randrange(256), n % 24)
     copy = Partition()
     copy.load_images(part.images())
     tail = [rng.randrange(256) for _ in range(8)]
-    first = [part.codeword(9, c, n, n) for n, c in enumerate(tail)]
-    second = [copy.codeword(9, c, n, n) for n, c in enumerate(tail)]
+    first = [part.codeword(9, c, n) for n, c in enumerate(tail)]
+    second = [copy.codeword(9, c, n) for n, c in enumerate(tail)]
     checks.check("images reload", first == second and part.images() == copy.images())
 
     print("%d passed, %d failed" % (checks.passed, checks.failed))
@@ -730,7 +773,7 @@ def selftest(seed=1):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Thunderbird-PRX reference model")
-    parser.add_argument("--selftest", action="store_true", help="run the table and slicer checks")
+    parser.add_argument("--selftest", action="store_true", help="run the table, slicer and detector checks")
     parser.add_argument("--inject", action="store_true",
                         help="corrupt the mu-law expansion of 0x80 before the checks")
     args = parser.parse_args(argv)

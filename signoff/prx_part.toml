@@ -38,8 +38,9 @@ name = "mbist"
 sdc = ["constraints/prx_part.mbist.sdc"]
 
 # PORT BUDGETS
-# Every partition port is registered at its pin, so each side of the
-# boundary gets 40% of the period and the wires between them the rest.
+# Every partition port is registered at its pin, and the top drives each
+# input from a register of its own, so each side of the boundary gets 40% of
+# the period and the wires between them the rest.
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 40.0]

@@ -333,7 +333,7 @@ def regmap():
         case.write(REG_CTRL, value)
         case.read(REG_CTRL, value & 0x107, 0x107)
         for p in range(4):
-            case.read(partition_register(p, 0x204), value & 7, 0x7)
+            case.read(partition_register(p, 0x204))
     case.read(REG_IRQ, 0, 0x1)
     case.write(REG_IRQ, 1)
     case.read(REG_IRQ, 0, 0x1)
@@ -369,13 +369,11 @@ def regmap():
                 case.read(partition_register(p, address), 0, 0xFFFFFFE0)
             elif address == 0x205:
                 case.read(partition_register(p, address), 0x4, 0xFFFFFFFC)
-            elif address in (0x203, 0x204):
+            elif address == 0x203:
                 case.read(partition_register(p, address))
             else:
                 case.write(partition_register(p, address), 0xFFFF_FFFF)
                 case.read(partition_register(p, address), 0)
-        case.write(partition_register(p, 0x204), 2 + p)
-        case.read(partition_register(p, 0x204), (2 + p) & 7, 0x7)
     case.write(REG_CTRL, 0)
 
     # traffic with register reads in between

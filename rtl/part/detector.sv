@@ -22,15 +22,13 @@ module detector (
   input  logic [31:0] detector_word,
   input  logic [15:0] count,
   input  logic [2:0]  phase,           // mframe mod 6
-  input  logic [3:0]  seq,
-  input  logic [2:0]  packet_code,
 
   output logic [31:0] history_word,
   output logic [31:0] detector_next,
   output logic [31:0] count_word,
   output logic        decision_ready,  // one cycle, with the two below
   output logic [7:0]  decision_octet,
-  output logic        decision_fresh
+  output logic [3:0]  decision_count   // octet count less one, saturating at 15
 );
 
   // ERROR
@@ -50,95 +48,132 @@ module detector (
   end
 
   // PAD STATISTIC
-  // A decision within Lp >> 6 of its level counts for the pad estimate, any
-  // other counts against it.
+  // Only decisions in the top quarter of the codes vote. A level well above
+  // its own lies beyond the assumed set, and the top eighth is reached only
+  // on a line with no more pad than assumed.
   logic [1:0]  pad;
   logic [5:0]  pad_stat;
-  logic [15:0] chosen_level;
-  logic [17:0] margin;
-  logic        on_level;
-  logic [5:0]  stepped;
-  logic [1:0]  pad_next;
-  logic [5:0]  pad_stat_next;
+  logic [21:0] excess;
+  logic        beyond;
 
   assign pad = (detector_word[1:0] == 2'd3) ? 2'd0 : detector_word[1:0];
   assign pad_stat = detector_word[7:2];
-  assign chosen_level = magnitude - distance[15:0];
-  assign margin = {8'd0, chosen_level[15:6]};
-  assign on_level = $signed(distance) <= $signed(margin) && $signed(distance) >= -$signed(margin);
+
+  // A > Lp + (Lp >> 4), with Lp = A - distance, is the same test as
+  // 17 distance > A, which saves the subtractor ahead of the compare.
+  assign excess = {distance, 4'd0} + {{4{distance[17]}}, distance} - {6'd0, magnitude};
+  assign beyond = !excess[21] && excess != 22'd0;
+
+  // Each outcome carries its own hunt bit ([6]) so that the late compare
+  // above only selects.
+  function automatic logic [6:0] outcome(input logic [5:0] value);
+    return {value == 6'h20, value};
+  endfunction
+
+  logic [6:0] kept;
+  logic [6:0] fell_eight;
+  logic [6:0] rose_eight;
+  logic [6:0] fell_one;
+  logic [6:0] stepped;
+  logic [1:0] pad_next;
+  logic [5:0] pad_stat_next;
+
+  assign kept = outcome(pad_stat);
+  assign fell_eight = outcome(($signed(pad_stat) < -6'sd24) ? 6'h20 : pad_stat - 6'd8);
+  assign rose_eight = outcome(($signed(pad_stat) > 6'sd23) ? 6'h1F : pad_stat + 6'd8);
+  assign fell_one = outcome((pad_stat == 6'h20) ? pad_stat : pad_stat - 6'd1);
 
   always_comb begin
-    stepped = pad_stat;
-    if (level_index >= 7'd16) begin
-      if (on_level) begin
-        stepped = (pad_stat == 6'd31) ? pad_stat : pad_stat + 6'd1;
+    stepped = kept;
+    if (level_index >= 7'd96) begin
+      if (beyond) begin
+        stepped = fell_eight;
+      end else if (level_index >= 7'd120) begin
+        stepped = rose_eight;
       end else begin
-        stepped = (pad_stat == 6'h20) ? pad_stat : pad_stat - 6'd1;
+        stepped = fell_one;
       end
     end
   end
 
   always_comb begin
     pad_next = pad;
-    pad_stat_next = stepped;
-    if (stepped[5] && stepped <= 6'h28) begin
+    pad_stat_next = stepped[5:0];
+    if (stepped[6]) begin
       pad_next = (pad == 2'd2) ? 2'd0 : pad + 2'd1;
       pad_stat_next = 6'd0;
     end
   end
 
   // ROBBED-BIT STATISTIC
-  logic [5:0]  flags;
-  logic [17:0] counts;
-  logic [2:0]  phase_count;
-  logic [2:0]  phase_next;
-  logic [5:0]  flags_next;
-  logic [17:0] counts_next;
+  // One candidate phase at a time is tested, and is flagged after 24 even
+  // full-set decisions in a row. Two odd decisions in a row clear a flag.
+  logic [5:0] flags;
+  logic [5:0] strikes;
+  logic [2:0] candidate;
+  logic [4:0] run;
+  logic [5:0] run_longer;              // wide enough to flag a host-written 31
+  logic [5:0] selected;
+  logic       flagged;
+  logic       on_candidate;
+  logic       run_full;
+  logic [2:0] phase_following;
+  logic [5:0] flags_next;
+  logic [5:0] strikes_next;
+  logic [2:0] candidate_next;
+  logic [4:0] run_next;
 
   assign flags = detector_word[13:8];
-  assign counts = detector_word[31:14];
-  assign phase_count = counts[3*phase +: 3];
+  assign strikes = detector_word[19:14];
+  assign candidate = (detector_word[22:21] == 2'b11) ? 3'd0 : detector_word[22:20];
+  assign run = detector_word[27:23];
 
-  always_comb begin
-    if (full_odd) begin
-      phase_next = (phase_count < 3'd2) ? 3'd0 : phase_count - 3'd2;
-    end else begin
-      phase_next = (phase_count == 3'd7) ? 3'd7 : phase_count + 3'd1;
-    end
-  end
+  assign run_longer = {1'b0, run} + 6'd1;
+  assign run_full = run_longer >= 6'd24;
+  assign on_candidate = phase == candidate;
+  assign phase_following = (phase == 3'd5) ? 3'd0 : phase + 3'd1;
 
   // Each phase is selected by a compare rather than a variable index, so
   // that every reader of the RTL sees the same constant-select muxes.
+  for (genvar h = 0; h < 6; h++) begin : g_phase
+    assign selected[h] = phase == 3'(h);
+  end
+
+  assign flagged = |(flags & selected);
+
   always_comb begin
-    for (int h = 0; h < 6; h++) begin
-      counts_next[3*h +: 3] = (phase == 3'(h)) ? phase_next : counts[3*h +: 3];
-      flags_next[h] = flags[h];
-      if (phase == 3'(h) && phase_next == 3'd7) begin
-        flags_next[h] = 1'b1;
-      end else if (phase == 3'(h) && phase_next <= 3'd3) begin
-        flags_next[h] = 1'b0;
+    candidate_next = candidate;
+    run_next = run;
+    if (on_candidate) begin
+      if (flagged || full_odd || run_full) begin
+        candidate_next = phase_following;
+        run_next = 5'd0;
+      end else begin
+        run_next = run_longer[4:0];
       end
     end
   end
 
-  // OCTET COUNT AND FRESHNESS
-  logic [15:0] count_next;
-  logic [3:0]  packet_mask;
-  logic [4:0]  needed;
-
-  assign count_next = (count == 16'hFFFF) ? count : count + 16'd1;
-
   always_comb begin
-    case (packet_code)
-      3'd0:    packet_mask = 4'h0;
-      3'd1:    packet_mask = 4'h1;
-      3'd2:    packet_mask = 4'h3;
-      3'd3:    packet_mask = 4'h7;
-      default: packet_mask = 4'hF;
-    endcase
+    for (int h = 0; h < 6; h++) begin
+      flags_next[h] = flags[h];
+      strikes_next[h] = strikes[h];
+      if (selected[h] && flags[h]) begin
+        flags_next[h] = !(full_odd && strikes[h]);
+        strikes_next[h] = full_odd && !strikes[h];
+      end else if (selected[h] && on_candidate && !full_odd && run_full) begin
+        flags_next[h] = 1'b1;
+        strikes_next[h] = 1'b0;
+      end
+    end
   end
 
-  assign needed = {1'b0, seq & packet_mask} + 5'd1;
+  // OCTET COUNT
+  logic [15:0] count_next;
+  logic [3:0]  count_short;
+
+  assign count_next = (count == 16'hFFFF) ? count : count + 16'd1;
+  assign count_short = (count_next[15:4] != 12'd0) ? 4'hF : count_next[3:0] - 4'd1;
 
   // STATE WORDS
   logic [5:0] head_next;
@@ -160,10 +195,10 @@ module detector (
     end else begin
       history_word <= {previous_error, 6'd0, restart_seen, 2'b00, head_next};
     end
-    detector_next <= {counts_next, flags_next, pad_stat_next, pad_next};
+    detector_next <= {4'd0, run_next, candidate_next, strikes_next, flags_next, pad_stat_next, pad_next};
     count_word <= {16'd0, count_next};
     decision_octet <= octet;
-    decision_fresh <= count_next >= {11'd0, needed};
+    decision_count <= count_short;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

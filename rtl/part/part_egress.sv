@@ -8,7 +8,7 @@ module part_egress (
   input  logic [7:0] octet,
   input  logic [5:0] slot,
   input  logic [3:0] seq,
-  input  logic       fresh,
+  input  logic [3:0] octets,
   output logic [2:0] count,
 
   // PORT
@@ -17,7 +17,7 @@ module part_egress (
   output logic [7:0] dec_octet,
   output logic [5:0] dec_slot,
   output logic [3:0] dec_seq,
-  output logic       dec_fresh
+  output logic [3:0] dec_count
 );
 
   localparam int DEPTH = 4;
@@ -33,7 +33,7 @@ module part_egress (
   end
 
   // QUEUE
-  logic [18:0] entry [DEPTH];
+  logic [21:0] entry [DEPTH];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic        send;
@@ -48,10 +48,10 @@ module part_egress (
       .gated_clk   (entry_clk)
     );
 
-    logic [18:0] stored;
+    logic [21:0] stored;
 
     always_ff @(posedge entry_clk) begin
-      stored <= {fresh, seq, slot, octet};
+      stored <= {octets, seq, slot, octet};
     end
 
     assign entry[i] = stored;
@@ -91,9 +91,9 @@ module part_egress (
 
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      {dec_fresh, dec_seq, dec_slot, dec_octet} <= '0;
+      {dec_count, dec_seq, dec_slot, dec_octet} <= '0;
     end else begin
-      {dec_fresh, dec_seq, dec_slot, dec_octet} <= entry[read_pointer];
+      {dec_count, dec_seq, dec_slot, dec_octet} <= entry[read_pointer];
     end
   end
 

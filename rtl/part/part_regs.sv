@@ -29,9 +29,7 @@ module part_regs #(
   input  logic        decision_loaded,
   input  logic [7:0]  latency,
   input  logic        bist_done,
-  input  logic [3:0]  bist_fail,
-
-  output logic [2:0]  packet_code
+  input  logic [3:0]  bist_fail
 );
 
   // PORT REGISTERS
@@ -57,11 +55,9 @@ module part_regs #(
   // REQUEST
   logic own;
   logic own_read;
-  logic own_write;
 
   assign own = address_in[9];
   assign own_read = request_in && own && !write_in;
-  assign own_write = request_in && own && write_in;
 
   logic request_clk;
 
@@ -102,7 +98,6 @@ module part_regs #(
   logic pass_max_clk;
   logic latency_max_clk;
   logic passes_clk;
-  logic packet_clk;
 
   prx_clock_gate u_pass_max_gate (
     .clk         (clk),
@@ -149,21 +144,6 @@ module part_regs #(
     end
   end
 
-  prx_clock_gate u_packet_gate (
-    .clk         (clk),
-    .enable      (own_write && address_in[8:0] == 9'h004),
-    .test_enable (scan_en),
-    .gated_clk   (packet_clk)
-  );
-
-  always_ff @(posedge packet_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      packet_code <= '0;
-    end else begin
-      packet_code <= wdata_in[2:0];
-    end
-  end
-
   logic [31:0] own_data;
 
   always_comb begin
@@ -172,7 +152,6 @@ module part_regs #(
       9'h001:  own_data = {24'd0, latency_max};
       9'h002:  own_data = {27'd0, bist_fail, bist_done};
       9'h003:  own_data = passes;
-      9'h004:  own_data = {29'd0, packet_code};
       9'h005:  own_data = 32'(LANES);
       default: own_data = '0;
     endcase

@@ -19,7 +19,7 @@ module prx_part #(
   output logic [7:0]  dec_octet,
   output logic [5:0]  dec_slot,
   output logic [3:0]  dec_seq,
-  output logic        dec_fresh,
+  output logic [3:0]  dec_count,
 
   // REGISTERS
   input  logic        reg_req,
@@ -514,8 +514,7 @@ module prx_part #(
 
   logic       decision_ready;
   logic [7:0] decision_octet;
-  logic       decision_fresh;
-  logic [2:0] packet_code;
+  logic [3:0] decision_count;
 
   detector u_detector (
     .clk            (clk),
@@ -536,14 +535,12 @@ module prx_part #(
     .detector_word  (pass_detector),
     .count          (pass_count),
     .phase          (pass_phase),
-    .seq            (pass_seq),
-    .packet_code    (packet_code),
     .history_word   (history_word),
     .detector_next  (detector_next),
     .count_word     (count_word),
     .decision_ready (decision_ready),
     .decision_octet (decision_octet),
-    .decision_fresh (decision_fresh)
+    .decision_count (decision_count)
   );
 
   // EGRESS
@@ -555,14 +552,14 @@ module prx_part #(
     .octet     (decision_octet),
     .slot      (pass_slot),
     .seq       (pass_seq),
-    .fresh     (decision_fresh),
+    .octets    (decision_count),
     .count     (egress_count),
     .dec_valid (dec_valid),
     .dec_ready (dec_ready),
     .dec_octet (dec_octet),
     .dec_slot  (dec_slot),
     .dec_seq   (dec_seq),
-    .dec_fresh (dec_fresh)
+    .dec_count (dec_count)
   );
 
   // REGISTERS
@@ -590,8 +587,7 @@ module prx_part #(
     .decision_loaded (decision_valid && pass_enabled),
     .latency         (latency),
     .bist_done       (bist_done),
-    .bist_fail       (bist_fail),
-    .packet_code     (packet_code)
+    .bist_fail       (bist_fail)
   );
 
   // MEMORY BIST

@@ -9,7 +9,7 @@ module decision_gather (
   input  logic [3:0][7:0] dec_octet,
   input  logic [3:0][5:0] dec_slot,
   input  logic [3:0][3:0] dec_seq,
-  input  logic [3:0]      dec_fresh,
+  input  logic [3:0][3:0] dec_count,
   output logic [3:0]      dec_ready,
 
   // CONTROL
@@ -21,7 +21,7 @@ module decision_gather (
   output logic [7:0]      write_call,
   output logic [3:0]      write_seq,
   output logic [7:0]      write_octet,
-  output logic            write_fresh,
+  output logic [3:0]      write_count,
 
   output logic            idle
 );
@@ -29,20 +29,20 @@ module decision_gather (
   localparam int DEPTH = 4;
 
   logic [3:0]       nonempty;
-  logic [3:0][18:0] head;            // {fresh, seq, slot, octet}
+  logic [3:0][21:0] head;            // {count, seq, slot, octet}
   logic [3:0]       pop;
   logic [1:0]       last;
   logic [1:0]       grant;
   logic             advance;
   logic             write_clk;
-  logic [18:0]      granted;
+  logic [21:0]      granted;
 
   // DECISION BUFFERS
   // Ready is granted only while a buffer can still take three decisions: one
   // in flight on the port, one sent under the ready level that the partition
   // has registered, and one for the cycle that the ready register adds.
   for (genvar p = 0; p < 4; p++) begin : g_buffer
-    logic [DEPTH-1:0][18:0] slot_entry;
+    logic [DEPTH-1:0][21:0] slot_entry;
     logic [1:0]  write_pointer;
     logic [1:0]  read_pointer;
     logic [2:0]  count;
@@ -58,10 +58,10 @@ module decision_gather (
         .gated_clk   (entry_clk)
       );
 
-      logic [18:0] stored;
+      logic [21:0] stored;
 
       always_ff @(posedge entry_clk) begin
-        stored <= {dec_fresh[p], dec_seq[p], dec_slot[p], dec_octet[p]};
+        stored <= {dec_count[p], dec_seq[p], dec_slot[p], dec_octet[p]};
       end
 
       assign slot_entry[e] = stored;
@@ -126,7 +126,7 @@ module decision_gather (
     write_octet <= granted[7:0];
     write_call <= {granted[13:8], grant};
     write_seq <= granted[17:14];
-    write_fresh <= granted[18];
+    write_count <= granted[21:18];
   end
 
   assign idle = ~(|nonempty) & ~write_valid;

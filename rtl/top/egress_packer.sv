@@ -15,7 +15,7 @@ module egress_packer (
   input  logic        write_valid,
   input  logic [7:0]  write_call,
   input  logic [3:0]  write_seq,
-  input  logic        write_fresh,
+  input  logic [3:0]  write_count,    // octet count less one, saturating at 15
   output logic        hold,
 
   // RING READS
@@ -62,8 +62,10 @@ module egress_packer (
     endcase
   end
 
+  // The last octet completes a packet when the call's count covers every
+  // octet of the packet at the length in force as the octet reaches the ring.
   assign last_octet = (write_seq & length_mask) == length_mask;
-  assign becomes_pending = write_fresh & last_octet;
+  assign becomes_pending = last_octet & (write_count >= length_mask);
   assign packet_start = write_seq & ~length_mask;
 
   // PENDING BITS AND PACKET STARTS

@@ -19,7 +19,8 @@ module ingress_fifo (
   input  logic        read,
   output logic        empty,
   output logic [24:0] read_data,
-  output logic [15:0] discards
+  output logic [15:0] discards,
+  output logic        highway_reset   // the highway side is in reset
 );
 
   localparam int POINTER_STAGES = 4;  // two longer than the reset and clear synchronizers
@@ -47,20 +48,28 @@ module ingress_fifo (
   logic        read_pointer_clk;
 
   // HIGHWAY SIDE CONTROL
+  // Core-ready and the clear request hold their values through a highway
+  // reset, so their copies here take no reset. A cleared copy of core-ready
+  // would discard the codeword at the first edge after the release, and a
+  // clear still pending from a core reset is acknowledged during the highway
+  // reset instead of after it.
   prx_sync #(.WIDTH(1), .STAGES(2)) u_core_ready_sync (
     .clk      (tdm_clk),
-    .rst_n    (tdm_rst_n),
+    .rst_n    (1'b1),
     .async_in (core_ready),
     .sync_out (tdm_core_ready)
   );
 
   prx_sync #(.WIDTH(1), .STAGES(2)) u_clear_sync (
     .clk      (tdm_clk),
-    .rst_n    (tdm_rst_n),
+    .rst_n    (1'b1),
     .async_in (clear_request),
     .sync_out (tdm_clear)
   );
 
+  // The highway reset empties the FIFO, so the read pointer's copy restarts
+  // from 0, which the core side has reached before the highway side leaves
+  // reset.
   prx_sync #(.WIDTH(5), .STAGES(POINTER_STAGES)) u_read_pointer_sync (
     .clk      (tdm_clk),
     .rst_n    (tdm_rst_n),
@@ -150,6 +159,7 @@ module ingress_fifo (
   end
 
   assign blocked = ~tdm_running | clear_request | clear_ack;
+  assign highway_reset = ~tdm_running;
 
   // READ POINTER
   assign empty = blocked | (read_gray == write_gray_core);
@@ -194,13 +204,15 @@ module ingress_fifo (
 
   prx_clock_gate u_discard_gate (
     .clk         (core_clk),
-    .enable      (~blocked),
+    .enable      (~blocked | ~tdm_running),
     .test_enable (scan_en),
     .gated_clk   (discard_clk)
   );
 
   always_ff @(posedge discard_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      discards <= 16'd0;
+    end else if (!tdm_running) begin
       discards <= 16'd0;
     end else begin
       discards <= discard_bin;

@@ -69,7 +69,11 @@ module mbist_ctrl (
   logic       parts_done;
 
   // START
-  prx_sync #(.WIDTH(1), .STAGES(2)) u_tap_start_sync (
+  // The TAP leaves its start level high while tck stays stopped after
+  // Update-DR. The synchronizer and the edge detector therefore reset high, so
+  // only a rise seen after the core reset starts a run, and a level high
+  // during or after the reset never does.
+  prx_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b1)) u_tap_start_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .async_in (start_tap),
@@ -78,7 +82,7 @@ module mbist_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_last <= 1'b0;
+      tap_last <= 1'b1;
     end else begin
       tap_last <= tap_seen;
     end

@@ -34,8 +34,6 @@ module prx_regs (
   output logic             irq
 );
 
-  localparam logic [9:0] PLEN_ADDRESS = 10'h204;
-
   localparam logic [13:0] CTRL = 14'h0040;
   localparam logic [13:0] IRQ = 14'h0041;
   localparam logic [13:0] OVERRUNS = 14'h0042;
@@ -65,12 +63,10 @@ module prx_regs (
   // DECODE
   assign window = access_address[13:12] == 2'b01;
   assign ctrl_write = access_valid & access_write & (access_address == CTRL);
-  assign local_access = access_valid & ~window & ~ctrl_write;
+  assign local_access = access_valid & ~window;
   assign plen_written = (access_wdata[2:0] > 3'd4) ? 3'd4 : access_wdata[2:0];
 
   // PARTITION REQUESTS
-  // A CTRL write also writes its packet length code into PLEN of all four
-  // partitions, and completes when all four have acknowledged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_req <= 4'b0000;
@@ -80,10 +76,6 @@ module prx_regs (
       if (access_valid & window) begin
         reg_req <= 4'b0001 << access_address[11:10];
         ack_pending <= 4'b0001 << access_address[11:10];
-        waiting <= 1'b1;
-      end else if (ctrl_write) begin
-        reg_req <= 4'b1111;
-        ack_pending <= 4'b1111;
         waiting <= 1'b1;
       end else begin
         reg_req <= 4'b0000;
@@ -97,15 +89,15 @@ module prx_regs (
 
   prx_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (access_valid & (window | ctrl_write)),
+    .enable      (access_valid & window),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
     reg_write <= access_write;
-    reg_addr <= ctrl_write ? PLEN_ADDRESS : access_address[9:0];
-    reg_wdata <= ctrl_write ? {29'd0, access_wdata[2:0]} : access_wdata;
+    reg_addr <= access_address[9:0];
+    reg_wdata <= access_wdata;
   end
 
   // CTRL

@@ -85,6 +85,7 @@ module prx_top (
   logic        fifo_read;
   logic [24:0] fifo_read_data;
   logic [15:0] ingress_discards;
+  logic        highway_reset;
 
   tdm_ingress u_tdm_ingress (
     .tdm_clk      (tdm_clk),
@@ -118,7 +119,8 @@ module prx_top (
     .read           (fifo_read),
     .empty          (fifo_empty),
     .read_data      (fifo_read_data),
-    .discards       (ingress_discards)
+    .discards       (ingress_discards),
+    .highway_reset  (highway_reset)
   );
 
   // DEALER
@@ -131,20 +133,21 @@ module prx_top (
   logic [15:0] dealer_flushed;
 
   slot_dealer u_slot_dealer (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .fifo_empty (fifo_empty),
-    .fifo_data  (fifo_read_data),
-    .fifo_read  (fifo_read),
-    .cw_ready   (cw_ready),
-    .cw_valid   (cw_valid),
-    .cw_code    (cw_code),
-    .cw_slot    (cw_slot),
-    .cw_seq     (cw_seq),
-    .cw_mframe  (cw_mframe),
-    .flushed    (dealer_flushed)
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .core_ready    (core_ready),
+    .highway_reset (highway_reset),
+    .fifo_empty    (fifo_empty),
+    .fifo_data     (fifo_read_data),
+    .fifo_read     (fifo_read),
+    .cw_ready      (cw_ready),
+    .cw_valid      (cw_valid),
+    .cw_code       (cw_code),
+    .cw_slot       (cw_slot),
+    .cw_seq        (cw_seq),
+    .cw_mframe     (cw_mframe),
+    .flushed       (dealer_flushed)
   );
 
   // PARTITIONS
@@ -153,7 +156,7 @@ module prx_top (
   logic [3:0][7:0]  dec_octet;
   logic [3:0][5:0]  dec_slot;
   logic [3:0][3:0]  dec_seq;
-  logic [3:0]       dec_fresh;
+  logic [3:0][3:0]  dec_count;
   logic [3:0]       reg_req;
   logic             reg_write;
   logic [9:0]       reg_addr;
@@ -178,7 +181,7 @@ module prx_top (
     .dec_octet  (dec_octet[0]),
     .dec_slot   (dec_slot[0]),
     .dec_seq    (dec_seq[0]),
-    .dec_fresh  (dec_fresh[0]),
+    .dec_count  (dec_count[0]),
     .reg_req    (reg_req[0]),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
@@ -208,7 +211,7 @@ module prx_top (
     .dec_octet  (dec_octet[1]),
     .dec_slot   (dec_slot[1]),
     .dec_seq    (dec_seq[1]),
-    .dec_fresh  (dec_fresh[1]),
+    .dec_count  (dec_count[1]),
     .reg_req    (reg_req[1]),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
@@ -238,7 +241,7 @@ module prx_top (
     .dec_octet  (dec_octet[2]),
     .dec_slot   (dec_slot[2]),
     .dec_seq    (dec_seq[2]),
-    .dec_fresh  (dec_fresh[2]),
+    .dec_count  (dec_count[2]),
     .reg_req    (reg_req[2]),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
@@ -268,7 +271,7 @@ module prx_top (
     .dec_octet  (dec_octet[3]),
     .dec_slot   (dec_slot[3]),
     .dec_seq    (dec_seq[3]),
-    .dec_fresh  (dec_fresh[3]),
+    .dec_count  (dec_count[3]),
     .reg_req    (reg_req[3]),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
@@ -296,7 +299,7 @@ module prx_top (
   logic [7:0]  ring_write_call;
   logic [3:0]  ring_write_seq;
   logic [7:0]  ring_write_octet;
-  logic        ring_write_fresh;
+  logic [3:0]  ring_write_count;
   logic        ring_read_valid;
   logic [7:0]  ring_read_call;
   logic [1:0]  ring_read_word;
@@ -320,7 +323,7 @@ module prx_top (
     .dec_octet   (dec_octet),
     .dec_slot    (dec_slot),
     .dec_seq     (dec_seq),
-    .dec_fresh   (dec_fresh),
+    .dec_count   (dec_count),
     .dec_ready   (dec_ready),
     .stop        (stop),
     .hold        (packer_hold),
@@ -328,7 +331,7 @@ module prx_top (
     .write_call  (ring_write_call),
     .write_seq   (ring_write_seq),
     .write_octet (ring_write_octet),
-    .write_fresh (ring_write_fresh),
+    .write_count (ring_write_count),
     .idle        (gather_idle)
   );
 
@@ -364,7 +367,7 @@ module prx_top (
     .write_valid (ring_write_valid),
     .write_call  (ring_write_call),
     .write_seq   (ring_write_seq),
-    .write_fresh (ring_write_fresh),
+    .write_count (ring_write_count),
     .hold        (packer_hold),
     .read_valid  (ring_read_valid),
     .read_call   (ring_read_call),

@@ -4,6 +4,7 @@ module slot_dealer (
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             core_ready,
+  input  logic             highway_reset,
 
   // FIFO
   input  logic             fifo_empty,
@@ -22,18 +23,27 @@ module slot_dealer (
 );
 
   logic [3:0] target;             // one-hot partition of the held codeword
+  logic [3:0] ready_last;         // cw_ready one cycle earlier
+  logic [3:0] send;
   logic       held;
   logic       sent;
   logic       load;
   logic       flush_held;
   logic       flush_fifo;
   logic       flush;
+  logic       count_load;
   logic       field_clk;
   logic       flush_clk;
   logic [1:0] partition;
 
+  // The partition's ready allows for one codeword on its way besides the one
+  // in its input register. With cw_valid registered here a codeword is
+  // therefore sent only under a ready that has been high for two cycles. The
+  // queue also relies on pulses at least two cycles apart, which holds because
+  // the next codeword loads in the cycle after a send.
   assign held = |target;
-  assign sent = |(target & cw_ready);
+  assign send = target & cw_ready & ready_last;
+  assign sent = |send;
   assign load = ~held & ~fifo_empty & core_ready;
   assign flush_held = held & ~core_ready;
   assign flush_fifo = ~held & ~fifo_empty & ~core_ready;
@@ -66,20 +76,32 @@ module slot_dealer (
     cw_seq <= fifo_data[24:21];
   end
 
-  // A codeword leaves in a cycle in which its partition's ready is high, so
-  // the pulse is gated by the ready level itself.
-  assign cw_valid = target & cw_ready & {4{core_ready}};
+  // VALID PULSE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_last <= 4'b0000;
+      cw_valid <= 4'b0000;
+    end else begin
+      ready_last <= cw_ready;
+      cw_valid <= send & {4{core_ready}};
+    end
+  end
 
   // FLUSH COUNT
+  // A highway reset clears the count too, as the ingress FIFO sees it here.
+  assign count_load = flush | highway_reset;
+
   prx_clock_gate u_flush_gate (
     .clk         (clk),
-    .enable      (flush),
+    .enable      (count_load),
     .test_enable (scan_en),
     .gated_clk   (flush_clk)
   );
 
   always_ff @(posedge flush_clk or negedge rst_n) begin
     if (!rst_n) begin
+      flushed <= 16'd0;
+    end else if (highway_reset) begin
       flushed <= 16'd0;
     end else begin
       flushed <= flushed + 16'd1;

@@ -28,7 +28,7 @@ module fourstate_part_tb;
   wire [7:0]  dec_octet;
   wire [5:0]  dec_slot;
   wire [3:0]  dec_seq;
-  wire        dec_fresh;
+  wire [3:0]  dec_count;
   wire        reg_ack;
   wire [31:0] reg_rdata;
   wire        bist_done;
@@ -49,7 +49,7 @@ module fourstate_part_tb;
     .dec_octet  (dec_octet),
     .dec_slot   (dec_slot),
     .dec_seq    (dec_seq),
-    .dec_fresh  (dec_fresh),
+    .dec_count  (dec_count),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),

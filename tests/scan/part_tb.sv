@@ -23,7 +23,7 @@ module scan_part_tb;
     .dec_octet  (),
     .dec_slot   (),
     .dec_seq    (),
-    .dec_fresh  (),
+    .dec_count  (),
     .reg_req    (1'b0),
     .reg_write  (1'b0),
     .reg_addr   (10'd0),
