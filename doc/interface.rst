@@ -78,7 +78,7 @@ Top ports
 Highway
 ~~~~~~~
 
-A codeword is taken on each rising edge of ``tdm_clk`` at which ``tdm_valid`` is high. The framers present at most one codeword every eight ``tdm_clk`` cycles, in slot order within a frame. ``tdm_slot`` is the call number (0 to 255) and ``tdm_mframe`` the codeword's position in the multiframe (0 to 23).
+A codeword is taken on each rising edge of ``tdm_clk`` at which ``tdm_valid`` is high. The framers present at most one codeword every eight ``tdm_clk`` cycles, in slot order within a frame. ``tdm_slot`` is the call number (0 to 255) and ``tdm_mframe`` the codeword's position in the multiframe (0 to 23). Every enabled call has its codeword in every frame. A frame without it is outside this specification.
 
 - The frame sequence number ``seq`` counts modulo 16. It advances at each codeword of slot 0, so the frame that starts with slot 0 after a reset has ``seq`` 0.
 - After ``tdm_rst_n`` is released, codewords are discarded until the first codeword of slot 0. This keeps a restarted numbering aligned to packet boundaries, so no packet can mix octets from before and after the reset.
@@ -93,7 +93,7 @@ A word transfers on each rising edge of ``core_clk`` at which ``egr_valid`` and 
 A packet carries the ``L`` octets of one call whose frame sequence numbers run from ``q0``, a multiple of ``L``, to ``q0 + L - 1``. The first octet is in ``egr_data[7:0]``, the next in [15:8] and so on, four to a word, and bytes past the packet's end are 0. A packet of ``L`` octets takes ``ceil(L / 4)`` words, and ``egr_last`` is high on its last word. ``egr_call`` is the call number on every word.
 
 - A packet becomes pending when the octet with ``seq = q0 + L - 1`` is written to the call's ring with ``dec_count >= L - 1``, that is, when its slot has decided at least ``L`` octets since it was last cleared (specification, Slot control). ``L`` is the length in force in the cycle in which that octet reaches the ring. A packet whose last octet comes with a lower count is never sent.
-- The packer moves pending packets, one at a time, into a send buffer and clears their pending bit at that moment. A packet in the send buffer always leaves whole and in order, however long ``egr_ready`` stays low.
+- The packer moves pending packets, one at a time, into a send buffer and clears their pending bit at that moment. A packet in the send buffer always leaves whole and in order, however long ``egr_ready`` stays low. The send buffer holds one packet, and the output and skid registers at the port hold up to two more words, of that packet or of earlier ones. All of them leave whole and in order.
 - When an octet arrives for a call whose packet is still pending, that is, not yet in the send buffer, the pending packet is dropped, ``OVERRUNS`` increments, ``IRQ.overrun`` is set, and the new octet is then handled as usual.
 - The order in which pending packets of different calls leave is free. Packets of one call leave in sequence order.
 
@@ -152,6 +152,8 @@ Because both sides register the ports, every handshake across the partition boun
 - Registers: the top pulses ``reg_req`` for one cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``. The partition answers with a one-cycle ``reg_ack``, with ``reg_rdata`` valid in that cycle for a read and 0 for a write. The top sends no new request before the acknowledge. The acknowledge comes within 64 cycles, later only while a write is held (below).
 - BIST: ``bist_start`` is a one-cycle pulse. ``bist_done`` falls within two cycles of it and rises when the run and the sweep after it have ended. ``bist_fail`` is cleared at the start and is stable from at least one cycle before ``bist_done`` rises until the next start.
 
+The top sends ``reg_req`` only after the sweep that follows a reset or a BIST run has ended, and ``bist_start`` only when no codeword is queued or in a pass and every decision has been taken. Other use is outside this specification.
+
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
@@ -185,7 +187,9 @@ Partition registers
      - read
      - [3:0] ``LANES``
 
-A pass's length counts the cycles from its first delay-line read to its last SRAM write, both included. The decision latency counts the clock edges from the cycle that issues the pass's first delay-line read to the edge that loads the decision register.
+Every register reads 0 after its reset, except ``INFO``. A write to a read-only register is acknowledged and ignored.
+
+A pass's length counts the cycles from its first delay-line read to its last SRAM write, both included. The decision latency counts the clock edges from the cycle that issues the pass's first delay-line read to the edge that loads the decision register. A pass of a disabled slot loads no decision and leaves ``LAT_MAX`` unchanged. ``PASS_MAX`` and ``PASSES`` count it.
 
 Register access against passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,7 +204,7 @@ Top registers
 
 AHB-Lite transfers must be 32-bit (``ahb_hsize`` = 2) and word-aligned. Any other size or alignment ends with a two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY.
 
-Registers in the ``hclk`` domain answer with no wait state. Every other register needs the core and goes through the register bridge. While the core is not ready, such a transfer ends with an ERROR response at once. Core-ready is low from ``core_rst_n`` until the partitions' initialisation sweeps end, and from the start of a BIST run until the sweeps after it end.
+Registers in the ``hclk`` domain answer with no wait state. Every other register needs the core and goes through the register bridge. While the core is not ready, such a transfer ends with an ERROR response at once. Core-ready is low from ``core_rst_n`` until the partitions' initialisation sweeps end, and from the start of a BIST run until the sweeps after it end. A transfer already passed to the core when core-ready falls for a BIST run completes normally.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +265,7 @@ Registers in the ``hclk`` domain answer with no wait state. Every other register
      - as the partition
      - partition ``P``'s ``reg_addr`` A (0 to 0x3FF)
 
-Other addresses read 0, ignore writes and answer OKAY, with no wait state and whether or not the core is ready. A write to ``CTRL`` that changes the effective packet length drops every pending packet without counting it as an overrun. ``ahb_irq`` is ``IRQ.overrun`` and ``CTRL[8]``, synchronized into ``hclk``.
+Every register reads 0 after its reset, except ``ID``. A write to a read-only register is ignored and answers OKAY. Other addresses read 0, ignore writes and answer OKAY, with no wait state and whether or not the core is ready. A write to ``CTRL`` that changes the effective packet length drops every pending packet without counting it as an overrun. ``ahb_irq`` is ``IRQ.overrun`` and ``CTRL[8]``, synchronized into ``hclk``.
 
 Call ``c`` is slot ``c[7:2]`` of partition ``c[1:0]``, so its state word ``w`` lies at 0x4000 + 0x1000 ``c[1:0]`` + 32 ``c[7:2]`` + 4 ``w``.
 
@@ -294,7 +298,7 @@ Update-DR of ``MBIST_CTRL`` with 1 raises the start level from the rising edge o
 Memory BIST
 ~~~~~~~~~~~
 
-A run starts from ``MBIST_CTRL`` or from the TAP. The controller first lowers core-ready, so the ingress discards codewords, stops the dealer and flushes the codewords already in the FIFO, lets every pass in flight end and the gather take its decisions, and lets a packet in the send buffer leave. The drain lasts a fixed 512 cycles from the start, which covers every pass and decision in flight, and the packer then waits for the send buffer to empty, however long ``egr_ready`` stays low. Packets still pending are dropped without counting. It then starts the four partitions' engines and tests the two ring SRAMs with March C-. When all have ended it marks every ring empty (all pending bits cleared), and raises core-ready once the partitions' sweeps end. Calls must be enabled again after a run, because the sweep clears the state store. A start while a run is in progress is ignored.
+A run starts from ``MBIST_CTRL`` or from the TAP. The controller first lowers core-ready, so the ingress discards codewords, stops the dealer and flushes the codewords already in the FIFO, lets every pass in flight end and the gather take its decisions, and lets a packet in the send buffer leave. The drain lasts a fixed 512 cycles from the start, which covers every pass and decision in flight, and the packer then waits for the send buffer to empty, however long ``egr_ready`` stays low. The packer goes on sending pending packets during the drain and takes none after it. Packets still pending then are dropped without counting. The controller then starts the four partitions' engines and tests the two ring SRAMs with March C-. When all have ended it marks every ring empty (all pending bits cleared), and raises core-ready once the partitions' sweeps end. Calls must be enabled again after a run, because the sweep clears the state store. A start while a run is in progress is ignored. A core reset ends a run in progress, and ``MBIST_STATUS`` then reads 0.
 
 The controller takes a start from the TAP at the rise of its level, and treats the level as high during a core reset. A TAP start while ``core_rst_n`` is low, or one whose level is still high when the reset ends (``jtag_tck`` stopped in Run-Test/Idle after Update-DR), is therefore ignored. A TAP start that rises after the third rising edge of ``core_clk`` following the release of ``core_rst_n`` is kept, also during the sweep, and runs once the sweep ends.
 

@@ -82,7 +82,7 @@ In both laws a codeword whose line bit 0 is 1 has an even ``m``. A robbed-bit fr
 Pad gain
 ~~~~~~~~
 
-The network may insert a digital pad of 0, 3 or 6 dB. Pad code ``p`` (0, 1, 2) has gain ``G = 256, 181, 128``. The level that a codeword reaches the receiver with is ``Lp(m) = (L(m) * G) >> 8``. Pad code 3 is never produced and is treated as 0.
+The network may insert a digital pad of 0, 3 or 6 dB. Pad code ``p`` (0, 1, 2) has gain ``G = 256, 181, 128``. The level that a codeword reaches the receiver with is ``Lp(m) = (L(m) * G) >> 8``. Pad code 3 is never produced. It is treated as 0, moves to 1, and a pass writes it back as 0.
 
 Equalizer
 ~~~~~~~~~
@@ -122,7 +122,7 @@ Pad. A digital pad in the network translates codewords (it decodes, scales by it
 - otherwise it rises by 8 if ``m* >= 120``,
 - otherwise it falls by 1.
 
-``pad_stat`` is signed 6 bits and saturates at -32 and 31. Whenever ``pad_stat`` is -32 after the pass's step, the estimate moves to the next pad code (0, 1, 2, then 0 again) and ``pad_stat`` returns to 0. This holds for any value that put it there, a host-written one included, and also in a pass with ``m* < 96``. Pad code 3 is treated as 0, so it moves to 1 this way, and a pass that keeps it writes 0.
+``pad_stat`` is signed 6 bits and saturates at -32 and 31. Whenever ``pad_stat`` is -32 after the pass's step, the estimate moves to the next pad code (0, 1, 2, then 0 again) and ``pad_stat`` returns to 0. This holds for any value that put it there, a host-written one included, and also in a pass with ``m* < 96``.
 
 With a unit-pulse filter, adaptation off and uniformly random levels, the estimate must reach the line's pad (0, 3 or 6 dB) from the cleared state within 1,500 frames in both laws, and then stay there. With uniformly random levels at the estimated pad, one decision in 16 lies in the top eighth and three in 16 lie in codes 96 to 119, so ``pad_stat`` rises on average. Note that a line whose traffic uses codes 120 to 127 less than one eighth as often as codes 96 to 119 drifts down and hunts. Note also that a clean line can start one false hunt from the cleared state when its first decisions in codes 96 to 119 outnumber those in the top eighth by 32 (the model shows it on 4 of 20,000 lines of 3,000 uniformly random codewords). The estimate then steps through codes 1 and 2 back to 0 within a few hundred frames.
 
@@ -137,9 +137,9 @@ A flag is thus cleared only by two odd decisions in a row in its phase, which a 
 Slot control
 ~~~~~~~~~~~~
 
-- A pass of a disabled slot writes the codeword into the delay line, advances the head, clears ``enabled_seen`` and changes nothing else. It sends no decision, and its update writes the coefficients back unchanged (``g = 0``).
+- A pass of a disabled slot writes the codeword into the delay line and writes word 2 back with the new head, ``enabled_seen`` clear and its unlisted bits 0. It changes nothing else. It sends no decision, and its update writes the coefficients back unchanged (``g = 0``).
 - A pass of an enabled slot with ``enabled_seen`` clear, or whose restart tag differs from ``restart_seen``, clears the slot first. Clearing sets ``c[0] = 16384`` and every other tap to 0, and sets ``e_prev``, ``y_prev``, the decision history, the detector state and the octet count to 0. The pass then runs normally from that state and sets ``enabled_seen`` and ``restart_seen``. The delay line and head are not cleared.
-- Each decision of an enabled slot increments the octet count (16 bits, saturating). The decision carries the count after the increment as ``dec_count = min(count, 16) - 1``. The egress packer judges a packet complete by it, against the packet length in force when the packet's last octet reaches the ring (interface specification), so a packet is sent only when every octet in it was decided since the slot was last cleared. The partition itself holds no packet length.
+- Each decision of an enabled slot increments the octet count (16 bits, saturating). The decision carries the count after the increment as ``dec_count = min(count, 16) - 1``. The egress packer judges a packet complete by it, against the packet length in force when the packet's last octet reaches the ring (interface specification), so a packet is sent only when every octet in it was decided since the slot was last cleared, given a codeword of the call in every frame. The partition itself holds no packet length.
 
 Partition
 ---------
