@@ -107,14 +107,74 @@ foreach driver [get_pins -of_objects [get_cells -hierarchical -filter "ref_name 
   }
 }
 
+# CLOCK BUFFER FANOUT
+# Sign-off allows a fanout of 8. Where the tree builder skips the buffers of
+# a short H-tree level, one buffer drives up to 16 of the next (run 021,
+# u_slicer/stage1_clk). Such a buffer is cloned on its own input net and the
+# clone takes the farther half of its loads, so the depth and the latency of
+# the branch stay as they were.
+set cloned 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set keyed {}
+  foreach term $loads {
+    set box [[$term getInst] getBBox]
+    lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $term]
+  }
+  set xs [lmap item $keyed {lindex $item 0}]
+  set ys [lmap item $keyed {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -integer -index $axis $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set moved [lrange $keyed $half end]
+  set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $moved {lindex $item 0}]]] / [llength $moved])}]
+  set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $moved {lindex $item 1}]]] / [llength $moved])}]
+  set name clkclone_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  set clone_net [odb::dbNet_create $block clkclone_net_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]]
+  $clone_net setSigType CLOCK
+  [$clone findITerm X] connect $clone_net
+  foreach item $moved {
+    set term [lindex $item 2]
+    $term disconnect
+    $term connect $clone_net
+  }
+  puts "eco: [$inst getName] drove [llength $loads], clone $name takes [llength $moved]"
+  incr cloned
+}
+global_connect
+puts "eco: $cloned clock buffers cloned"
+
 # CLOCK PIN SLEW
 # Sign-off holds register clock pins to 0.15 ns at the typical corner, which
 # reads about 1.65 times slower at the slow one. A padding buffer whose
-# registers see more than 0.15 ns there is resized.
+# registers see more than 0.15 ns there is resized, a step further than the
+# data buffers above since no SRAM input hangs on a clock net (run 021 left
+# four registers at 0.160 ns on a drive-4 pad).
+set stronger_clock [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8]
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > 0.15} {
     set driver [::driver_of $pin]
-    if {$driver ne "" && [::strengthen $driver]} {
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[dict exists $stronger_clock $master]} {
+      replace_cell $cell [dict get $stronger_clock $master]
       incr resized
     }
   }
