@@ -50,8 +50,9 @@ ci-checks: part-place
 ci: mutants ci-place early ci-checks model-test
 
 # LAYOUT AND SIGN-OFF
-# The partition's two repair rounds and its ECO follow the route in the
-# order of runs 007 and 009. The top is built on the partition's views, and
+# The partition's two repair rounds follow the route in the order of runs
+# 007 and 009, and its ECO rounds run while sign-off's timing report calls
+# for them. The top is built on the partition's views, and
 # its repair round is followed by ECO rounds for as long as sign-off's timing
 # report calls for them (flow/top_eco_loop.sh).
 layout: part-layout top-layout
@@ -60,7 +61,7 @@ part-layout:
 	$(MAKE) part-final
 	$(MAKE) part-repair
 	$(MAKE) part-repair
-	$(MAKE) part-eco
+	$(MAKE) part-eco-loop
 
 top-layout:
 	$(MAKE) top-route

@@ -16,7 +16,7 @@ PART_RESULTS = $(FLOW_BUILD)/prx_part/results/ihp-sg13g2/prx_part/base
 TOP_RESULTS = $(FLOW_BUILD)/prx_top/results/ihp-sg13g2/prx_top/base
 
 .PHONY: part-synth part-floorplan part-place part-timing part-abstract part-check part-check-bad
-.PHONY: part-cts part-route part-repair part-eco part-final part-clock top-cts top-route top-final top-repair top-eco top-eco-round top-eco-loop top-clock
+.PHONY: part-cts part-route part-repair part-eco part-eco-round part-eco-loop part-final part-clock top-cts top-route top-final top-repair top-eco top-eco-round top-eco-loop top-clock
 .PHONY: top-synth top-floorplan top-place top-timing top-check ci-place flow-clean part-orfs top-orfs part-picture top-picture
 
 # PARTITION
@@ -49,7 +49,7 @@ part-repair:
 	$(PART_FLOW) run RUN_SCRIPT=$(PRX_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
 	$(PART_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Last ECO on the routed partition, driven by sign-off's own extraction.
+# An ECO round on the routed partition, driven by sign-off's own extraction.
 # Timing sign-off fails while the misses stand, so its run only has to leave
 # the parasitics behind. The final stage, GDS and views are written again.
 # Six threads, since another flow runs beside it.
@@ -59,9 +59,33 @@ PART_ECO_FLOW = $(PART_FLOW) NUM_CORES=6
 part-eco:
 	rm -rf $(PART_ECO_SIGNOFF)
 	$(SIGNOFF) run signoff/prx_part.toml --only timing --out $(PART_ECO_SIGNOFF) || test -s $(PART_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory part-eco-round
+
+part-eco-round:
 	$(PART_ECO_FLOW) run RUN_SCRIPT=$(PRX_ROOT)/flow/part_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco PRX_ECO_PARASITICS=$(PART_ECO_SIGNOFF)/parasitics
 	$(PART_ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(foreach corner,typ slow fast,$(PART_ECO_FLOW) CORNERS=$(corner) run RUN_SCRIPT=$(PRX_ROOT)/flow/part_views.tcl RUN_LOG_NAME_STEM=views_$(corner) &&) true
+
+# ECO rounds while sign-off's timing report on the final partition still has
+# a miss, at most three. An ECO's reroute can lengthen a net that was inside
+# its limit (run 021: coefficient bank 0's A_DOUT[59] went from 32 to 65 fF),
+# so the round after it takes what the first one left.
+PART_ECO_ROUNDS ?= 3
+
+part-eco-loop:
+	@mkdir -p $(FLOW_BUILD)/part_eco; \
+	for round in $$(seq 1 $(PART_ECO_ROUNDS)); do \
+	  rm -rf $(PART_ECO_SIGNOFF); \
+	  $(SIGNOFF) run signoff/prx_part.toml --only timing --out $(PART_ECO_SIGNOFF) > $(FLOW_BUILD)/part_eco/timing_$$round.log 2>&1; \
+	  test -s $(PART_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef || { echo "part eco round $$round: sign-off left no parasitics"; exit 1; }; \
+	  python3 flow/eco_needed.py $(PART_ECO_SIGNOFF)/report.json > $(FLOW_BUILD)/part_eco/needed_$$round.log; \
+	  needed=$$?; \
+	  echo "part eco round $$round: $$(tail -n 1 $(FLOW_BUILD)/part_eco/needed_$$round.log)"; \
+	  if [ $$needed -eq 1 ]; then exit 0; fi; \
+	  if [ $$needed -ne 0 ]; then echo "part eco round $$round: the report could not be judged"; exit 1; fi; \
+	  $(MAKE) --no-print-directory part-eco-round || exit 1; \
+	done; \
+	echo "part eco: $(PART_ECO_ROUNDS) rounds run, sign-off judges what is left"
 
 part-final:
 	$(PART_FLOW) finish
