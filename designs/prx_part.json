@@ -25,7 +25,9 @@
       "+test=heads +preload=tests/cases/preload +preload_ns=6000 +sram_faults=25a5a +sram_fault_ns=135000",
       "+test=ingress",
       "+test=passes",
-      "+test=counts +preload=tests/cases/preload +preload_ns=6000"
+      "+test=counts +preload=tests/cases/preload +preload_ns=6000",
+      "+test=races",
+      "+test=releases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -128,3 +128,53 @@ Second review
      - serious
      - None needed in the design. Port budgets count from the mean clock arrival at the port registers, so insertion does not reduce them. The integration notes state that the packet engine's clock must arrive with the same latency as the egress registers' clock.
      - signoff ``sdc`` and ``clocks``
+
+Faults of release 1.1
+---------------------
+
+These faults were found in the released design. Each one changed the RTL, the constraints or the specification, and each has a test that fails on release 1.1 and passes on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - A ``CTRL`` write from L = 2 to L = 8 a few cycles before a decision of call 9 lets that octet, judged fresh for the old length, complete a packet of seq 8 to 15 whose first octet is from before the call was disabled. A BIST run did the same through the partitions' reset packet length.
+     - serious
+     - The partition carries the octet count with each decision (``dec_count``) and holds no packet length. The packer judges the last octet against the length in force when it reaches the ring.
+     - ``test=races``
+   * - 22
+     - On a line with a 6 dB pad the cleared estimate 0 never moves, since every received codeword lies on the pad-0 grid.
+     - serious
+     - The pad statistic weighs decisions in the top eighth of the codes against those just below and above the assumed set, and hunts at -32.
+     - ``test=part_detector``, model tests
+   * - 23
+     - A clean line of random codewords flags robbed-bit phases by chance, and 55 to 62 of 3,000 decisions differ from their codewords.
+     - serious
+     - One candidate phase at a time needs 24 even full-set decisions in a row, and a flag is cleared by two odd ones.
+     - ``test=part_robbed``, model tests
+   * - 24
+     - A codeword at the first or second ``tdm_clk`` edge after ``tdm_rst_n`` is released is discarded and counted, and the call's next packet carries an octet from before the reset.
+     - serious
+     - The highway side's copies of core-ready and of the FIFO clear take no highway reset.
+     - ``test=releases``
+   * - 25
+     - A TAP start level left high with ``jtag_tck`` stopped starts a whole BIST run after every later core reset.
+     - serious
+     - The start synchronizer and edge detector reset high, so only a rise after the reset starts a run.
+     - ``test=releases``
+   * - 26
+     - A highway reset leaves ``DISCARDS[31:16]`` at its count.
+     - minor
+     - The core side's view of the highway reset clears both halves.
+     - ``test=releases``
+   * - 27
+     - ``cw_valid`` was a gate of the partition's own ``cw_ready``, so the two 40% port budgets could not both hold on a new partition netlist.
+     - serious
+     - The dealer registers ``cw_valid`` and sends only under a ready that has been high for two cycles, since the partition's ready allows for one codeword on its way.
+     - tests/test_partition_ports.py, signoff ``slack``

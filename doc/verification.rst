@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench (tb/prx_tb.sv) is self-checking and was written from the specification and the interface specification. Every run's expected octets, packets and register values come from the bit-exact reference model (model/prx_model.py) through tests/gen_cases.py, which writes the vector files under tests/cases/. The two built-in runs below make their own in the bench. The partition is tested where it stands, as ``dut.u_part0`` to ``dut.u_part3``, by the same bench.
+The top-level testbench (tb/prx_tb.sv) is self-checking and was written from the specification and the interface specification. Every run's expected octets, packets and register values come from the bit-exact reference model (model/prx_model.py) through tests/gen_cases.py, which writes the vector files under tests/cases/. The four built-in runs below make their own in the bench. The partition is tested where it stands, as ``dut.u_part0`` to ``dut.u_part3``, by the same bench.
 
 Runs
 ----
@@ -31,13 +31,26 @@ Runs
      - Built in. 17 frames of slots 0 to 239 and slots 0 to 19 of an 18th (4,100 codewords, 2.0 ms of highway) take every partition to 1,025 passes, one past the carry into bit 10 of ``PASSES``. ``PASSES`` of every partition and the octet counts of the 16 echo calls (calls 0 to 15, four in each partition) are compared exactly.
    * - ``test=counts``
      - The workload's traffic from the same preload, with every call's octet count read before the traffic and again after it has drained. Each count must have moved by exactly the number of octets that left for its call, which are no more than its codewords.
+   * - ``test=races``
+     - Built in. Call 9 echoes in two-octet packets, and a write of ``CTRL`` to eight-octet packets lands around its decision of the last frame of a packet, while its count since its clear is 7. The write comes 590 ns after that codeword is presented on the highway, then at 31 offsets from 480 to 780 ns in steps of 10 ns. No eight-octet packet may leave, since it would hold an octet of an earlier round, and every two-octet packet completed well before the write must leave. Eight-octet packets whose count covers them follow, then a BIST run, after which the call is enabled again in the middle of a four-octet packet while the ring still holds its octets from before the run.
+   * - ``test=releases``
+     - Built in. Slot 0 at the first and at the second ``tdm_clk`` edge after a highway reset's release, with four echo calls, one in each partition, then a codeword flushed by the dealer at a BIST start and a highway reset after it, then a TAP start left high in Run-Test/Idle with ``jtag_tck`` stopped, followed by two core resets, and last passes whose magnitude lies exactly at and just above the pad statistic's threshold over the top level.
 
-Figures, from ``signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants`` with the ten runs: every run passes, coverage is 96.6% of lines (1,553 of 1,607) and 95.3% of branches (690 of 724), and the mutants check catches 27 of 30 over all modules and 16 of 20 in control logic. The three added runs catch two control mutants that no run caught before, ``capture[6]`` in partition 1's pass controller (``test=counts``) and bit 10 of partition 2's ``PASSES`` (``test=passes``). With the seven earlier runs the same configuration gave 96.5% of lines, 95.1% of branches, 27 of 30 and 14 of 20, on the RTL before the egress packer's data enables. The partition's own configuration draws its mutants from the partition's modules alone, and adds the partition bench below. With both benches, ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` catches 27 of 30 over all modules (bar 26) and 17 of 20 in control logic (bar 14), with 98.9% of lines and 97.0% of branches. The top's bench alone now catches 26 of 30 of that draw, which meets the bar that binds at a release, where an extra bench does not count (the figures by bench are under Partition bench, Results). Both commands gave the same figures again after ``test=passes`` was extended to all four partitions and ``test=part_bist_sweep`` was added to the partition bench and to the partition configuration's list of its runs. ``test=passes`` still catches bit 10 of partition 2's ``PASSES``, and the draw holds no mutant in the other partitions' counters. The ten runs took about 30 s of simulation one after another, and take about 35 s with the longer ``test=passes`` (34.6 s in ``signoff run signoff/prx_part.toml --only lock,design,bench``, 43.6 s in the top's coverage and mutants run above on a machine busy with other work). Sign-off notes a total over 40 s, because gate-level simulation and mutants repeat the runs.
+Figures, from ``signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants`` with the twelve runs: every run passes, coverage is 96.5% of lines (1,557 of 1,614) and 95.2% of branches (680 of 714), and the mutants check catches 27 of 30 over all modules and 15 of 20 in control logic. A strike bit of partition 2's robbed-bit detector that toggles on every pass survives the other runs and is caught by the detector words that ``test=releases`` reads. The partition's own configuration draws its mutants from the partition's modules alone, and adds the partition bench below. With both benches, ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` catches 27 of 30 over all modules (bar 26) and 17 of 20 in control logic (bar 14), with 99.3% of lines and 97.8% of branches. The top's bench alone catches 26 of 30 and 16 of 20 of that draw, with 98.6% and 96.6%, which meets the bars that bind at a release, where an extra bench does not count. Its 26th is a changed constant in the pad statistic's threshold, which only the threshold passes of ``test=releases`` reach (the figures by bench are under Partition bench, Results). In the top's run above the twelve runs took 32.1 s of simulation on a busy machine (24.9 s in an earlier run), of which ``test=passes`` took 12.6 s, ``test=races`` 3.0 s and ``test=releases`` 2.2 s, and the bench check with its build took 40 to 144 s as the load varied. Sign-off notes a total over 40 s, because gate-level simulation and mutants repeat the runs.
 
 Built-in runs
 ~~~~~~~~~~~~~
 
-``test=ingress`` and ``test=passes`` write their highway script, actions and expected packets in the bench (tb/prx_tb_runs.svh), because the check they need follows from the specification without the model. Every call that they enable has adaptation off and a shaping coefficient of 0, and its first pass clears it to the unit-pulse filter. It gets only codewords with line bit 0 low, which have an odd magnitude code and never a zero level. Then ``y`` equals the new sample, ``u`` equals ``y``, and the slicer picks the codeword's own level, so each decision repeats its codeword (specification, Equalizer and Slicer). The pad statistic can only rise and every full-set decision is odd, so neither the pad estimate nor a robbed-bit flag moves. Packets are one octet long, and a codeword whose decision may be lost at a reset or a BIST start gives an optional packet. The calls' codewords are drawn by a fixed 32-bit xorshift, so every run sees the same ones.
+``test=ingress`` and ``test=passes`` write their highway script, actions and expected packets in the bench (tb/prx_tb_runs.svh), because the check they need follows from the specification without the model. ``test=races`` and ``test=releases`` drive the highway from their steps (tb/prx_tb_directed.svh) and add their expected packets while they run, so that a codeword, a register write and a reset can be placed against one another. Every call that they enable has adaptation off and a shaping coefficient of 0, and its first pass clears it to the unit-pulse filter. It gets only codewords with line bit 0 low, which have an odd magnitude code and never a zero level. Then ``y`` equals the new sample, ``u`` equals ``y``, and the slicer picks the codeword's own level, so each decision repeats its codeword (specification, Equalizer and Slicer). Every full-set decision is odd, so no robbed-bit phase is flagged. A decision on its own level moves the pad statistic by at most 1 down, and no such call gets 32 decisions between two clears, so the pad estimate never moves. Packets are one octet long in ``test=ingress`` and ``test=passes``, and a codeword whose decision may be lost at a reset or a BIST start gives an optional packet. The calls' codewords are drawn by a fixed 32-bit xorshift, so every run sees the same ones.
+
+Length races and reset releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet becomes pending only when its last octet reaches the ring with a count that covers the length in force at that moment (interface specification, Egress). In ``test=races`` the race call is cleared in the frame after a packet boundary, by a disabled stretch in the first case and by a new restart tag in the sweep, so its count at the packet's last frame is 7. Under two-octet packets that octet completes a packet, and under eight-octet packets it does not. Whichever side of the decision the ``CTRL`` write lands, no eight-octet packet may leave, and the two-octet packet of that frame is optional because the length change may drop it. The window of 480 to 780 ns covers the write landing before and after the decision reaches the ring, as the optional packets show: in the RTL 9 of the 32 races send the two-octet packet and 23 drop it. Each trial waits for its writes to finish before the race call's next codeword, so that codeword's pass sees the restart.
+
+In ``test=releases`` the highway reset is released on a ``tdm_clk`` edge and slot 0 is presented on that edge or the next, so the first or second edge after the release takes it. ``DISCARDS[15:0]`` must then read 0, every partition must count two more passes, and calls 0, 5, 10 and 15, one in each partition, must each send their two-octet packet of seq 0 and 1 (interface specification, Highway and Resets). After a fifth pass of each call its detector word must hold 0 in the robbed-bit run, strikes and flags, because every full-set decision of an echo call is odd (specification, Detector). For the flush, a codeword of a disabled call is presented and ``MBIST_CTRL`` is written at a chosen offset from it. The codeword is flushed when it reaches the core side after core-ready has fallen but was written before the highway side saw core-ready fall. The run tries offsets of 0, 40, -40, 80 and -80 ns and fails if none shows a flush in ``DISCARDS[31:16]``. In the RTL the first try reads 0x00010000. After the highway reset that follows, ``DISCARDS`` must read 0 (interface specification, Top registers). For the TAP start, the run shifts 1 into ``MBIST_CTRL``, enters Run-Test/Idle and stops ``jtag_tck`` low, so the start level stays high. After that run's end, each of two core resets must bring core-ready within 1,000 core cycles (the sweep alone takes about 520), a ``CTRL`` read must answer OKAY, ``MBIST_STATUS`` must read 0, and core-ready must still be high 2,000 cycles later (interface specification, Memory BIST).
+
+The run ends at the pad statistic's threshold, since a decision falls by 8 only when ``A > Lp(m*) + (Lp(m*) >> 4)`` (specification, Detector) and an echo call never gets there. Sixteen A-law calls, four in each partition, have a shaping coefficient, so that the magnitude of their second pass is a level plus a share of the first one. Between the two passes the host writes pad code 2 or 1 into word 5. The second magnitude is 17,136 or 17,137 at pad code 2, where ``Lp(127)`` is 16,128, and 24,231 or 24,232 at pad code 1, where it is 22,806. At the threshold ``pad_stat`` must rise to 8 and one above it fall to -8, so the low byte of word 5 must read 0x22, 0xE2, 0x21 and 0xE1. The codewords and coefficients were found with the reference model.
 
 Core-ready after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,11 +136,26 @@ Each new check was shown to fail once on a planted fault. Mutants were run from 
    * - some count moves
      - no count taken as moved
      - ``ERROR no octet count moved``
+   * - no eight-octet packet of the race call after the ``CTRL`` write (``test=races``)
+     - the partition judging freshness with its own copy of the packet length, which a ``CTRL`` write updates (the RTL of commit 4532609)
+     - ``ERROR egress: unexpected packet for call 9, first word 0x8a7a2050 last 0`` (the write at 590 ns). In a build without sign-off's probe module, whose unreset flops start from other values, the write at 590 ns misses the window and the sweep fails at 600, 610, 620 and 630 ns
+   * - slot 0 kept at the first and the second highway edge (``test=releases``)
+     - the highway side's copy of core-ready reset by the highway reset (the same RTL)
+     - ``ERROR DISCARDS[15:0] reads 1 after slot 0 at highway edge 1 after the reset's release, expected 0``, and with the first case left out, the same line for edge 2
+   * - ``DISCARDS`` 0 after a highway reset (``test=releases``)
+     - the dealer's flush count cleared by the core reset alone (the same RTL, with the two edge cases left out of a copy of the bench)
+     - ``ERROR DISCARDS reads 0x00010000 after the highway reset, expected 0``
+   * - core-ready within 1,000 cycles of each core reset after a TAP start left high (``test=releases``)
+     - the TAP start's edge detector reset low by the core reset (the same RTL, with the edge cases and the flush left out of a copy of the bench)
+     - ``ERROR core-ready still low 1002 core cycles after core reset 1, with the TAP start left high``
+   * - partition address 0x204 reads 0 after a ``CTRL`` write (``test=regmap``)
+     - the same RTL, whose ``CTRL`` write also writes the partitions
+     - ``ERROR AHB read 0x5810: 0x00000002, expected 0x00000000 under mask 0xffffffff``
 
 Surviving mutants
 -----------------
 
-Each survivor of the top's draw was run against the bench by hand, the three added runs included, and passes every run. None of them is reachable through the ports within the interface contract, for the reasons below.
+Every survivor of the top's draw passes all twelve runs in sign-off's mutant check. None of them is reachable through the ports within the interface contract, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +176,8 @@ Each survivor of the top's draw was run against the bench by hand, the three add
      - it changes only how many cycles an abandoned transfer takes to end in ERROR when core-ready falls
    * - the AHB slave's ``state == OPEN`` stuck at 1
      - the slave leaves OPEN only while it owns the data phase, when HREADY equals its own low HREADYOUT, so any other value breaks AHB-Lite
+   * - the highway ingress's ``clear_seen`` without reset (control)
+     - a highway reset also zeroes the discard count, so the start of a core's FIFO clear that the mutant misses after the reset would zero a count that is 0 already
 
 The partition's own draw, with both benches, leaves three survivors over all modules and three in control logic. The partition bench catches two mutants that the top's ports cannot show: ``dec_seq`` without reset, which the top takes only with ``dec_valid``, and ``dec_valid`` without reset (control), which falls at the first edge of the reset while the top's gather is itself in reset. The partition's reset synchronizer bypassed moves core-ready two core cycles (16.9 ns) earlier, more than an ``hclk`` period, and ``test=ingress`` catches it at ``STATUS``. For the six that remain we looked for a run within the interface contract and found none, for the reasons below. Neither bench looks inside the design.
 
@@ -187,8 +217,12 @@ The partition bench (tb/prx_part_tb.sv) drives ``prx_part`` alone at its own por
      - Two BIST runs, the first after traffic and the second from ``bist_done`` high, with traffic between them.
    * - ``test=part_bist_sweep``
      - BIST started at every cycle from a codeword to four cycles past the end of its pass (80 starts), then again with a codeword of another slot queued behind it in the next cycle (111 starts). Both slots are echo slots, enabled and given one pass before each start. Every start is judged as in ``test=part_bist``, and each run must leave the swept passes' decisions, the ``PASSES`` count and the swept slots' state words as below.
+   * - ``test=part_detector``
+     - Three mu-law lines of 1,500 frames of uniformly random levels, through a 6 dB pad, a 3 dB pad and none. The pad estimate must read 2, 1 and 0 after 1,000 frames and at the end, and the decisions of the last 500 frames must give the level sent, as below.
+   * - ``test=part_robbed``
+     - Three lines of 3,000 frames of uniformly random codewords, one clean and two with bit 0 robbed in phase 2 and in phase 5 of the multiframe. The clean line is never flagged, each robbed line gets its own phase's flag within 600 frames and no other, and every decision repeats its codeword.
 
-The first three runs take under 0.1 s of simulation each, and ``test=part_bist_sweep`` about 5 s, on top of one build of about 15 s. Sign-off's partition configuration (signoff/prx_part.toml) lists all four, so the partition's coverage and mutant figures count the sweep. ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` with it gives the figures under Results unchanged: 98.9% of lines, 97.0% of branches, 27 of 30 and 17 of 20 with both benches, and 98.9%, 96.7%, 26 of 30 and 16 of 20 by the top's bench alone.
+The first three runs take under 0.1 s of simulation each, ``test=part_bist_sweep`` about 5 s, ``test=part_detector`` about 0.5 s and ``test=part_robbed`` about 1 s, on top of one build of about 15 s. Sign-off's partition configuration (signoff/prx_part.toml) lists all six, so the partition's coverage and mutant figures count the sweep. ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` gives the figures under Results.
 
 BIST at every cycle of a pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,16 +251,22 @@ Checks
      - interface specification, Handshakes (BIST); specification, Memory BIST and initialisation
    * - ``dec_valid`` comes only two cycles after a cycle with ``dec_ready`` high, and never in two cycles in a row.
      - interface specification, Handshakes (decisions)
-   * - ``reg_ack`` comes within 64 cycles of each request, lasts one cycle, never comes without a request, and carries ``reg_rdata`` 0 for a write. Ten unlisted addresses from 0x206 to 0x3FF read 0 after a write of all ones.
+   * - ``reg_ack`` comes within 64 cycles of each request, lasts one cycle, never comes without a request, and carries ``reg_rdata`` 0 for a write. Eleven unlisted addresses from 0x204 to 0x3FF read 0 after a write of all ones.
      - interface specification, Handshakes (registers) and Partition registers
-   * - ``INFO`` reads 4, ``PLEN`` keeps bits [2:0] of a write, ``PASSES`` counts every codeword taken, ``PASS_MAX`` and ``LAT_MAX`` read 39 and 27 after traffic and 0 at the next read, and ``BIST`` reads done and fail.
+   * - ``INFO`` reads 4, ``PASSES`` counts every codeword taken, ``PASS_MAX`` and ``LAT_MAX`` read 39 and 27 after traffic and 0 at the next read, and ``BIST`` reads done and fail.
      - interface specification, Partition registers; pass schedule, Derived figures
    * - State words read after a reset or a BIST run are 0, a host's spare word included. After ten passes, slot 0's count, decision and history words hold what the model gives, and a disabled slot's head has advanced.
      - specification, State words and Slot control
-   * - Slot 0 is enabled with the step and control words of call 0 in the register-map vectors (tests/cases/regmap), and gets the codewords of calls 0, 4, 8 and 12 of its ten traffic frames as slots 0 to 3, numbered from its first slot 0. Its decisions match call 0's one-octet packets in octet, slot, sequence and ``dec_fresh``.
+   * - Slot 0 is enabled with the step and control words of call 0 in the register-map vectors (tests/cases/regmap), and gets the codewords of calls 0, 4, 8 and 12 of its ten traffic frames as slots 0 to 3, numbered from its first slot 0. Its decisions match call 0's one-octet packets in octet, slot and sequence.
      - the reference model, through the register-map vectors
-   * - Slots without adaptation or shaping repeat each codeword as their decision. Each slot meets a multiframe phase at most twice between clears, so no robbed-bit flag can be set.
+   * - Slots without adaptation or shaping repeat each codeword as their decision. Their codewords have odd magnitudes, so no robbed-bit flag can be set.
      - specification, Equalizer and Slicer
+   * - Every decision carries ``dec_count``, the number of decisions of its slot since the slot's clear less one, saturating at 15. Every slot that the bench enables is cleared by its next pass.
+     - interface specification, Partition ports; specification, Slot control
+   * - On a pad line the estimate reads the line's pad code after 1,000 and after 1,500 frames. From frame 1,000 on, wherever the level sent (``m`` of at least 32) is the unique nearest candidate of the received level at the line's pad, the decision is its codeword. On the line without pad every decision from frame 1,000 on repeats its codeword.
+     - specification, Pad gain, Slicer and Detector (the estimate reaches the line's pad within 1,500 frames and stays there)
+   * - On a random line no robbed-bit flag is set at any of ten reads every 60 frames, or at the end. A line robbed in phase ``h`` has flag ``h`` set by frame 600, and only that flag at the end. Every decision of all three lines repeats its codeword, a negative zero decided as the positive one.
+     - specification, Slicer and Detector (a clean random line is practically never flagged, and a robbed phase is flagged after 24 even decisions in a row)
    * - After a BIST start in any cycle of a pass, the decision of every codeword sent before the start leaves once, in order and unchanged, before ``bist_done`` rises, and no decision leaves from then until the next codeword.
      - interface specification, Handshakes (the partition takes every codeword sent while ``cw_ready`` is high) and Memory BIST (passes in flight end); specification, Slot control (a pass of an enabled slot sends its decision)
    * - After each swept BIST run ``PASSES`` equals the codewords sent since reset.
@@ -251,27 +291,22 @@ The BIST engine then dropped its hold in the cycle before the sweep became busy,
    :header-rows: 1
 
    * - figure
-     - top bench, seven runs
-     - top bench, ten runs
-     - both benches, ten top runs
+     - top bench, twelve runs
+     - both benches
    * - mutants caught, all modules (bar 26 of 30)
-     - 25
      - 26
      - 27
    * - mutants caught, control logic (bar 14 of 20)
      - 16
-     - 16
      - 17
    * - line coverage
-     - 98.9%
-     - 98.9%
-     - 98.9% (846 of 855)
+     - 98.6%
+     - 99.3% (849 of 855)
    * - branch coverage
-     - 96.7%
-     - 96.7%
-     - 97.0% (356 of 367)
+     - 96.6%
+     - 97.8% (350 of 358)
 
-The columns come from ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` before and after the top bench's three added runs, the top bench's own as sign-off's figure for the design's own bench. Both benches gave 27 and 17 before the added runs too. At a release only the design's own bench counts. Its 26 of 30 meets the bar there because ``test=ingress`` catches the partition's reset synchronizer bypassed, which only the partition bench caught before. A release run cannot be limited to these checks (sign-off refuses ``--release`` with ``--only``), so that bar is read from sign-off's note on the design's own bench.
+The columns come from one ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants``, the top bench's as sign-off's figure for the design's own bench. At a release only the design's own bench counts. Its 26 of 30 meets the bar there because ``test=ingress`` catches the partition's reset synchronizer bypassed and ``test=releases`` a changed constant in the pad statistic's threshold, which no other top run reaches. The partition bench adds ``dec_seq`` without reset. A release run cannot be limited to these checks (sign-off refuses ``--release`` with ``--only``), so that bar is read from sign-off's note on the design's own bench.
 
 Each check was also shown to fail on a copy of the partition RTL with one planted fault, outside the repository.
 
@@ -337,6 +372,18 @@ The checks of ``test=part_bist_sweep`` were each shown to fail on a copy of the 
      - the check made to fire at the second codeword
      - ``ERROR cw_ready fell between two codewords of the sweep``
 
+The two detector runs were shown to fail on the partition RTL of commit 4532609, whose pad statistic counts decisions close to their level and whose robbed-bit counters saturate at 7, with the bench's port and count checks adapted to its ``dec_fresh`` in a copy outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first failing line, and the figures printed at the end
+   * - ``test=part_detector``
+     - ``ERROR pad gain 128, slot 1: detector word 0x0090007c after 1000 frames, expected 0x00000002 under mask 0x00000003`` (estimate 0 with ``pad_stat`` at 31). All 377 and 330 checked decisions of the 6 dB and 3 dB lines differ from the level sent.
+   * - ``test=part_robbed``
+     - ``ERROR random line, slot 4: robbed-bit flags 100000 after 540 frames``. 63 of the random line's 3,000 decisions differ from the received codeword, and 42 and 68 of the robbed lines'.
+
 Not covered
 ~~~~~~~~~~~
 
@@ -345,6 +392,8 @@ Not covered
 - No register write is held by a pass in flight, and register requests are not made during the sweep.
 - ``scan_out`` and the scan chains are not judged, and BIST runs only on fault-free memories, because the SRAM models take their faults by the top's instance names.
 - ``dec_ready`` is never held low for more than 96 cycles. The specification gives no limit on how long it may stay low.
+- The detector runs use mu-law alone, while the specification asks for the pad estimate in both laws. Their lines are drawn by a fixed xorshift. The specification allows a clean line one false pad hunt from the cleared state (4 lines in 20,000 in the model), so another draw could legitimately fail the echo check of ``test=part_robbed``, which starts at frame 0.
+- On pad lines only decisions of ``m`` of at least 32 whose level is the unique nearest candidate are judged, 377, 330 and 386 of the last 500 frames of the 6 dB, 3 dB and clean lines.
 
 Own checks
 ----------
@@ -376,20 +425,26 @@ Own checks
    * - outline, starting utilisation and channels
      - ``make outline``
      - tests/cases/outline_bad
+   * - every partition input is driven straight from a flip-flop of the top, except ``core_clk``, ``core_rst_n`` (retimed inside) and the scan controls (Yosys with ``read_slang``, the partition as a black box)
+     - ``make model-test`` (tests/test_partition_ports.py)
+     - tests/cases/partition_ports_bad (a valid pin gated by the block's own ready, beside a registered one). On the RTL of commit 4532609 the check reports ``u_part0.cw_valid[0] driven by $and`` and the same for the other three partitions
 
 Final netlists
 --------------
 
-In run 014 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed the partition's four chains and all 19 chains of the final top with the partitions' chains. The partition bench does not take part in gate-level simulation, which runs the design's own bench only. With the three added runs, ``signoff run signoff/prx_part.toml --only gatesim`` and ``signoff run signoff/prx_top.toml --only gatesim`` passed all ten runs on each level's synthesized and final netlists, from three random starts and from all ones (20 of 20 items at each level). The slowest, ``test=passes``, took about 20 s on the final netlist. It has since grown from 1,043 to 4,100 codewords to take every partition past bit 10 of ``PASSES``. With it, ``signoff run signoff/prx_part.toml --only lock,design,bench,gatesim`` on run 017's partition databases passed 20 of 20 items in 574 s at ``-j 2`` on a busy machine. ``signoff run signoff/prx_top.toml --only lock,design,bench,gatesim`` on run 017's top databases passed 20 of 20 items in 546 s.
+In run 014 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed the partition's four chains and all 19 chains of the final top with the partitions' chains. The partition bench does not take part in gate-level simulation, which runs the design's own bench only. With the three added runs, ``signoff run signoff/prx_part.toml --only gatesim`` and ``signoff run signoff/prx_top.toml --only gatesim`` passed all ten runs on each level's synthesized and final netlists, from three random starts and from all ones (20 of 20 items at each level). The slowest, ``test=passes``, took about 20 s on the final netlist. It has since grown from 1,043 to 4,100 codewords to take every partition past bit 10 of ``PASSES``. With it, ``signoff run signoff/prx_part.toml --only lock,design,bench,gatesim`` on run 017's partition databases passed 20 of 20 items in 574 s at ``-j 2`` on a busy machine. ``signoff run signoff/prx_top.toml --only lock,design,bench,gatesim`` on run 017's top databases passed 20 of 20 items in 546 s. Gate-level simulation has not been run with ``test=races`` and ``test=releases``.
 
 Known gaps
 ----------
 
 - No run brings the ingress FIFO to 9 or 15 entries from the ports, because no sequence within the specification holds more than one (Ingress FIFO depth). ``test=ingress`` puts the pointers at entries 9 and 15 instead, and the full flag is never raised in any run.
-- At the top, BIST is started at four points of the traffic (two in ``test=bist``, two in ``test=ingress``). The top's drain lasts 512 cycles before the partitions' engines start, so the pass phase at the start does not reach them there, and no run starts BIST at every cycle of a packet held in the send buffer.
+- At the top, BIST is started at seven points (two in ``test=bist``, two in ``test=ingress``, one in ``test=races`` and, in the RTL, two in ``test=releases``). The top's drain lasts 512 cycles before the partitions' engines start, so the pass phase at the start does not reach them there, and no run starts BIST at every cycle of a packet held in the send buffer.
 - The partition bench's ``test=part_bist_sweep`` starts an engine at every cycle of one pass and of two queued passes, and catches no mutant of the partition's draw that the other runs miss.
 - The sweep sees the partition at its ports only. It cannot show that both SRAM ports idle around each change of A_BIST_EN, because the SRAM models accept an access there, and it sees the delay line and the coefficient banks after a run only through echo decisions, which use tap 0 alone.
 - The core-ready check after a core reset holds the RTL's depth of the ``hclk`` synchronizer and the ``STATUS`` register, which the interface specification does not state.
 - In ``test=pass_write`` a write-back over the shaping word cannot be told apart from a pass that ran on the host's value, so that word is checked less strictly than the others.
 - Runs other than the workload and ``test=counts`` use short frames of 8 to 61 slots, which the specification allows, so the long ``egr_ready`` stall spans about two frames of nine slots.
 - The limit passes sit inside ``test=regmap`` and are drawn for partition 0 mostly. Another draw of the same kind of mutant may need more of them.
+- The race of a ``CTRL`` write with a decision is a window of a few core cycles, whose place moves with the phases of the clocks and with the start values of unreset flops. ``test=races`` sweeps the write over 300 ns in steps of 10 ns, a little more than a core cycle, so a window narrower than 10 ns could fall between two steps. The case after a BIST run passes on the RTL of commit 4532609 too, so it guards the count rule after a run but shows no fault of that RTL.
+- The flush before the highway reset in ``test=releases`` depends on where core-ready falls against a codeword's write into the FIFO, which the ports show only through ``DISCARDS``. The run searches five offsets and fails when none flushes, so a change of the BIST start's latency by more than about 100 ns would fail it without a fault of ``DISCARDS``. It also needs the slot 0 of the edge cases before it, since a codeword before the first slot 0 is discarded.
+- ``test=releases`` does not restart BIST from the TAP once ``jtag_tck`` runs again, and no run holds the TAP start level high across a core reset with ``jtag_tck`` running.

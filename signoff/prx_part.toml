@@ -21,7 +21,8 @@ model = ["tb/prx_sram_model.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 top = "prx_part_tb"
 files = ["tb/prx_sram_model.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv",
          "tb/prx_part_tb.sv"]
-plusargs = ["+test=part_resets", "+test=part_traffic", "+test=part_bist", "+test=part_bist_sweep"]
+plusargs = ["+test=part_resets", "+test=part_traffic", "+test=part_bist", "+test=part_bist_sweep",
+            "+test=part_detector", "+test=part_robbed"]
 timescale = "1ns/1ps"
 
 # MODES

@@ -18,7 +18,7 @@ module prx_part_tb;
   logic [7:0]  dec_octet;
   logic [5:0]  dec_slot;
   logic [3:0]  dec_seq;
-  logic        dec_fresh;
+  logic [3:0]  dec_count;
 
   logic        reg_req;
   logic        reg_write;
@@ -51,7 +51,7 @@ module prx_part_tb;
     .dec_octet  (dec_octet),
     .dec_slot   (dec_slot),
     .dec_seq    (dec_seq),
-    .dec_fresh  (dec_fresh),
+    .dec_count  (dec_count),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
@@ -119,16 +119,16 @@ module prx_part_tb;
   localparam logic [9:0] REG_LAT_MAX  = 10'h201;
   localparam logic [9:0] REG_BIST     = 10'h202;
   localparam logic [9:0] REG_PASSES   = 10'h203;
-  localparam logic [9:0] REG_PLEN     = 10'h204;
   localparam logic [9:0] REG_INFO     = 10'h205;
 
-  localparam logic [9:0] UNLISTED [10] = '{10'h206, 10'h207, 10'h20F, 10'h210, 10'h240, 10'h280, 10'h2AA,
-                                           10'h300, 10'h355, 10'h3FF};
+  localparam logic [9:0] UNLISTED [11] = '{10'h204, 10'h206, 10'h207, 10'h20F, 10'h210, 10'h240, 10'h280,
+                                           10'h2AA, 10'h300, 10'h355, 10'h3FF};
 
   localparam int WORD_CONTROL   = 0;
   localparam int WORD_STEP      = 1;
   localparam int WORD_HISTORY   = 2;
   localparam int WORD_DECISIONS = 4;
+  localparam int WORD_DETECTOR  = 5;
   localparam int WORD_COUNT     = 6;
   localparam int WORD_SPARE     = 7;
 
@@ -164,7 +164,7 @@ module prx_part_tb;
     if (dec_octet !== 8'd0) wrong = {wrong, $sformatf(" dec_octet=0x%02h", dec_octet)};
     if (dec_slot !== 6'd0) wrong = {wrong, $sformatf(" dec_slot=%0d", dec_slot)};
     if (dec_seq !== 4'd0) wrong = {wrong, $sformatf(" dec_seq=%0d", dec_seq)};
-    if (dec_fresh !== 1'b0) wrong = {wrong, $sformatf(" dec_fresh=%b", dec_fresh)};
+    if (dec_count !== 4'd0) wrong = {wrong, $sformatf(" dec_count=%0d", dec_count)};
     if (reg_ack !== 1'b0) wrong = {wrong, $sformatf(" reg_ack=%b", reg_ack)};
     if (reg_rdata !== 32'd0) wrong = {wrong, $sformatf(" reg_rdata=0x%08h", reg_rdata)};
     if (bist_done !== 1'b0) wrong = {wrong, $sformatf(" bist_done=%b", bist_done)};
@@ -183,7 +183,7 @@ module prx_part_tb;
     logic [5:0] slot;
     logic [3:0] seq;
     logic [7:0] octet;
-    logic       fresh;
+    logic [3:0] count;
   } decision_t;
 
   decision_t decisions [$];
@@ -204,7 +204,7 @@ module prx_part_tb;
     if (dec_valid && reset_seen) begin
       if (!ready_before) fail("dec_valid two cycles after a cycle with dec_ready low");
       if (valid_last) fail("dec_valid in two cycles in a row");
-      decisions.push_back('{slot: dec_slot, seq: dec_seq, octet: dec_octet, fresh: dec_fresh});
+      decisions.push_back('{slot: dec_slot, seq: dec_seq, octet: dec_octet, count: dec_count});
       decision_edges.push_back(edge_count);
     end
     valid_last = dec_valid;
@@ -268,6 +268,18 @@ module prx_part_tb;
                      expected, mask));
     end
   endtask
+
+  // OCTET COUNTS
+  // dec_count is the slot's octet count since its clear, less one, saturating
+  // at 15. Every slot that this bench enables is cleared by its next pass.
+  int octets [64];
+
+  initial foreach (octets[i]) octets[i] = 0;
+
+  function automatic logic [3:0] next_count(int slot);
+    octets[slot]++;
+    return octets[slot] >= 16 ? 4'd15 : 4'(octets[slot] - 1);
+  endfunction
 
   // CODEWORDS
   int codewords_sent;
@@ -416,6 +428,7 @@ module prx_part_tb;
   task automatic enable_plain(int slot);
     reg_set(state_address(slot, WORD_STEP), 32'd0);
     reg_set(state_address(slot, WORD_CONTROL), 32'h0000_0001);
+    octets[slot] = 0;
   endtask
 
   task automatic plain_traffic(int first_seq, int count);
@@ -426,13 +439,15 @@ module prx_part_tb;
     end
     wait_decisions(base + count, 400);
     for (int i = 0; i < count; i++) begin
-      decision_t seen;
+      decision_t  seen;
+      logic [3:0] expected;
       seen = decisions[base + i];
+      expected = next_count(5 + i % 3);
       if (seen.slot != 6'(5 + i % 3) || seen.seq != 4'((first_seq + i / 3) % 16) || seen.octet != plain_code(i) ||
-          !seen.fresh) begin
-        fail($sformatf("decision %0d: slot %0d seq %0d octet 0x%02h fresh %b, expected slot %0d seq %0d octet 0x%02h fresh 1",
-                       i, seen.slot, seen.seq, seen.octet, seen.fresh, 5 + i % 3, (first_seq + i / 3) % 16,
-                       plain_code(i)));
+          seen.count != expected) begin
+        fail($sformatf("decision %0d: slot %0d seq %0d octet 0x%02h count %0d, expected slot %0d seq %0d octet 0x%02h count %0d",
+                       i, seen.slot, seen.seq, seen.octet, seen.count, 5 + i % 3, (first_seq + i / 3) % 16,
+                       plain_code(i), expected));
       end
     end
   endtask
@@ -451,7 +466,6 @@ module prx_part_tb;
 
     // traffic that leaves nonzero decision fields
     ready_mode = 1;
-    reg_set(REG_PLEN, 32'd0);
     enable_plain(5);
     enable_plain(6);
     enable_plain(7);
@@ -541,7 +555,6 @@ module prx_part_tb;
     end
     if (expected.size() == 0) fail({"no octets for call 0 in ", VECTOR_DIR});
 
-    reg_set(REG_PLEN, 32'd0);
     reg_set(state_address(0, WORD_STEP), CALL0_STEP);
     reg_set(state_address(0, WORD_CONTROL), CALL0_CONTROL);
 
@@ -563,12 +576,15 @@ module prx_part_tb;
       fail($sformatf("%0d decisions from %0d codewords, expected %0d", decisions.size() - base, sent,
                      expected.size()));
     end
+    octets[0] = 0;
     for (int i = 0; i < expected.size(); i++) begin
-      decision_t seen;
+      decision_t  seen;
+      logic [3:0] count;
       seen = decisions[base + i];
-      if (seen.slot != 6'd0 || seen.seq != 4'(i) || seen.octet != expected[i] || !seen.fresh) begin
-        fail($sformatf("decision %0d: slot %0d seq %0d octet 0x%02h fresh %b, expected slot 0 seq %0d octet 0x%02h fresh 1",
-                       i, seen.slot, seen.seq, seen.octet, seen.fresh, i, expected[i]));
+      count = next_count(0);
+      if (seen.slot != 6'd0 || seen.seq != 4'(i) || seen.octet != expected[i] || seen.count != count) begin
+        fail($sformatf("decision %0d: slot %0d seq %0d octet 0x%02h count %0d, expected slot 0 seq %0d octet 0x%02h count %0d",
+                       i, seen.slot, seen.seq, seen.octet, seen.count, i, expected[i], count));
       end
     end
     $display("%t %0d codewords, %0d decisions match the model", $realtime, sent, expected.size());
@@ -596,11 +612,6 @@ module prx_part_tb;
 
     // own registers
     reg_expect(REG_INFO, 32'd4, 32'h0000_000F);
-    reg_expect(REG_PLEN, 32'd0, 32'h0000_0007);
-    reg_set(REG_PLEN, 32'hFFFF_FFFF);
-    reg_expect(REG_PLEN, 32'd7, 32'h0000_0007);
-    reg_set(REG_PLEN, 32'd3);
-    reg_expect(REG_PLEN, 32'd3, 32'h0000_0007);
     reg_expect(REG_PASSES, 32'd0);
     reg_expect(REG_PASS_MAX, 32'd0);
     reg_expect(REG_LAT_MAX, 32'd0);
@@ -623,7 +634,6 @@ module prx_part_tb;
 
     // a run after traffic, then one from done high
     ready_mode = 1;
-    reg_set(REG_PLEN, 32'd0);
     enable_plain(5);
     enable_plain(6);
     enable_plain(7);
@@ -655,11 +665,13 @@ module prx_part_tb;
 
   // Decision index must repeat the codeword of the given slot and frame.
   task automatic expect_echo(int index, int slot, int seq, logic [7:0] code);
-    decision_t seen;
+    decision_t  seen;
+    logic [3:0] count;
     seen = decisions[index];
-    if (seen.slot != 6'(slot) || seen.seq != 4'(seq) || seen.octet != code || !seen.fresh) begin
-      fail($sformatf("decision %0d: slot %0d seq %0d octet 0x%02h fresh %b, expected slot %0d seq %0d octet 0x%02h fresh 1",
-                     index, seen.slot, seen.seq, seen.octet, seen.fresh, slot, seq, code));
+    count = next_count(slot);
+    if (seen.slot != 6'(slot) || seen.seq != 4'(seq) || seen.octet != code || seen.count != count) begin
+      fail($sformatf("decision %0d: slot %0d seq %0d octet 0x%02h count %0d, expected slot %0d seq %0d octet 0x%02h count %0d",
+                     index, seen.slot, seen.seq, seen.octet, seen.count, slot, seq, code, count));
     end
   endtask
 
@@ -764,7 +776,6 @@ module prx_part_tb;
     assert_reset("at power-up");
     release_reset(20);
     wait_ready(release_edge, READY_EDGES, READY_TIMEOUT, "the power-up reset");
-    reg_set(REG_PLEN, 32'd0);
     ready_mode = 0;
     quiet = 1'b1;
     sweep_code_index = 0;
@@ -789,6 +800,274 @@ module prx_part_tb;
     reg_expect(REG_PASSES, 32'(codewords_sent));
   endtask
 
+  // DETECTOR RUNS
+  // Each line is one slot, enabled without adaptation or shaping, so that the
+  // equalizer's output is the received level itself and the slicer and the
+  // detector alone decide. The lines' codewords go out in turn, as fast as
+  // cw_ready takes them, with seq and the multiframe tag counting frames.
+  localparam int LINES_MAX = 3;
+  localparam int FRAMES_MAX = 3000;
+
+  typedef struct {
+    logic [7:0] code;      // as received
+    int         level;     // m of the level before the pad
+    bit         negative;
+  } line_frame_t;
+
+  int          lines;
+  int          line_slot [LINES_MAX];
+  int          line_gain [LINES_MAX];    // pad gain, or 0 for uniformly random codewords
+  int          line_phase [LINES_MAX];   // the phase whose frames rob bit 0, or -1
+  line_frame_t line_sent [LINES_MAX][FRAMES_MAX];
+  int          line_frames;
+  int          line_base;                // index of the first line decision
+  logic [31:0] line_random;
+
+  function automatic logic [31:0] line_draw();
+    line_random ^= line_random << 13;
+    line_random ^= line_random >> 17;
+    line_random ^= line_random << 5;
+    return line_random;
+  endfunction
+
+  // mu-law level L(m) and codeword
+  function automatic int g711_level(int m);
+    return ((8 * (m & 15) + 132) << (m >> 4)) - 132;
+  endfunction
+
+  function automatic logic [7:0] mu_code(bit negative, int m);
+    return ~{negative, 7'(m)};
+  endfunction
+
+  function automatic int mu_magnitude(logic [7:0] code);
+    logic [6:0] magnitude;
+    magnitude = ~code[6:0];
+    return int'(magnitude);
+  endfunction
+
+  function automatic int distance(int a, int b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  // The level nearest to value at the given gain, ties to the smaller m; -1 where two are nearest.
+  function automatic int nearest(int value, int gain, bit need_unique);
+    int best;
+    bit tied;
+    best = 0;
+    tied = 1'b0;
+    for (int m = 1; m < 128; m++) begin
+      int here;
+      int there;
+      here = distance((g711_level(m) * gain) >> 8, value);
+      there = distance((g711_level(best) * gain) >> 8, value);
+      if (here < there) begin
+        best = m;
+        tied = 1'b0;
+      end else if (here == there) begin
+        tied = 1'b1;
+      end
+    end
+    return (need_unique && tied) ? -1 : best;
+  endfunction
+
+  task automatic add_line(int slot, int gain, int phase);
+    line_slot[lines] = slot;
+    line_gain[lines] = gain;
+    line_phase[lines] = phase;
+    lines++;
+    enable_plain(slot);
+  endtask
+
+  // A pad line sends the level of a random m through the pad, as the nearest
+  // codeword; a random line sends any codeword, with bit 0 high in its robbed frames.
+  task automatic line_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      int frame;
+      frame = line_frames;
+      for (int l = 0; l < lines; l++) begin
+        line_frame_t sent;
+        logic [31:0] draw;
+        draw = line_draw();
+        if (line_gain[l] > 0) begin
+          sent.level = int'(draw[6:0]);
+          sent.negative = draw[7];
+          sent.code = mu_code(sent.negative, nearest((g711_level(sent.level) * line_gain[l]) >> 8, 256, 1'b0));
+        end else begin
+          sent.code = draw[7:0];
+          if (line_phase[l] >= 0 && (frame % 24) % 6 == line_phase[l]) sent.code[0] = 1'b1;
+          sent.level = mu_magnitude(sent.code);
+          sent.negative = ~sent.code[7];
+        end
+        line_sent[l][frame] = sent;
+        send_codeword(line_slot[l], frame % 16, frame % 24, sent.code);
+      end
+      line_frames++;
+    end
+    wait_decisions(line_base + lines * line_frames, 200 * lines + 400);
+  endtask
+
+  // The decision of line l in frame f, with its slot, frame and count checked
+  function automatic decision_t line_decision(int l, int f);
+    return decisions[line_base + lines * f + l];
+  endfunction
+
+  task automatic check_line_fields();
+    for (int f = 0; f < line_frames; f++) begin
+      for (int l = 0; l < lines; l++) begin
+        decision_t  seen;
+        logic [3:0] count;
+        seen = line_decision(l, f);
+        count = f >= 15 ? 4'd15 : 4'(f);
+        if (seen.slot != 6'(line_slot[l]) || seen.seq != 4'(f % 16) || seen.count != count) begin
+          fail($sformatf("line decision %0d: slot %0d seq %0d count %0d, expected slot %0d seq %0d count %0d",
+                         lines * f + l, seen.slot, seen.seq, seen.count, line_slot[l], f % 16, count));
+        end
+      end
+    end
+  endtask
+
+  // The decided octet of every frame must repeat the received codeword. A
+  // negative zero is decided as the positive one.
+  task automatic check_line_echo(int l, int first, string what);
+    int differing;
+    int first_frame;
+    differing = 0;
+    first_frame = -1;
+    for (int f = first; f < line_frames; f++) begin
+      logic [7:0] expected;
+      expected = line_sent[l][f].code == 8'h7F ? 8'hFF : line_sent[l][f].code;
+      if (line_decision(l, f).octet != expected) begin
+        if (first_frame < 0) first_frame = f;
+        differing++;
+      end
+    end
+    $display("%t %s, slot %0d: %0d of %0d decisions differ from the received codeword", $realtime, what,
+             line_slot[l], differing, line_frames - first);
+    if (differing > 0) begin
+      fail_later($sformatf("%s, slot %0d: %0d of %0d decisions differ from the received codeword, the first in frame %0d (received 0x%02h, decided 0x%02h)",
+                           what, line_slot[l], differing, line_frames - first, first_frame,
+                           line_sent[l][first_frame].code, line_decision(l, first_frame).octet));
+    end
+  endtask
+
+  // From frame first on, wherever the level sent (m at least 32) is the
+  // unique nearest candidate of the received level at the line's pad, the
+  // decided octet is its codeword.
+  task automatic check_line_pad(int l, int first, string what);
+    int checked;
+    int differing;
+    checked = 0;
+    differing = 0;
+    for (int f = first; f < line_frames; f++) begin
+      line_frame_t sent;
+      int          received;
+      sent = line_sent[l][f];
+      received = g711_level(mu_magnitude(sent.code));
+      if (sent.level >= 32 && nearest(received, line_gain[l], 1'b1) == sent.level) begin
+        checked++;
+        if (line_decision(l, f).octet != mu_code(sent.negative, sent.level)) begin
+          if (differing == 0) begin
+            fail_later($sformatf("%s, slot %0d, frame %0d: received 0x%02h for the level of m %0d, decided 0x%02h, expected 0x%02h",
+                                 what, line_slot[l], f, sent.code, sent.level, line_decision(l, f).octet,
+                                 mu_code(sent.negative, sent.level)));
+          end
+          differing++;
+        end
+      end
+    end
+    $display("%t %s, slot %0d: %0d of %0d decisions checked from frame %0d differ from the level sent", $realtime,
+             what, line_slot[l], differing, checked, first);
+    if (checked == 0) fail($sformatf("%s: no decision checked", what));
+  endtask
+
+  task automatic expect_detector(int l, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] word;
+    reg_access(1'b0, state_address(line_slot[l], WORD_DETECTOR), 32'd0, word);
+    if ((word & mask) != (expected & mask)) begin
+      fail_later($sformatf("%s, slot %0d: detector word 0x%08h after %0d frames, expected 0x%08h under mask 0x%08h",
+                           what, line_slot[l], word, line_frames, expected, mask));
+    end
+  endtask
+
+  task automatic start_lines();
+    assert_reset("at power-up");
+    release_reset(20);
+    wait_ready(release_edge, READY_EDGES, READY_TIMEOUT, "the power-up reset");
+    ready_mode = 0;
+    lines = 0;
+    line_frames = 0;
+    line_random = 32'h1F12_3BB5;
+    line_base = decisions.size();
+  endtask
+
+  // PAD RUN
+  // Lines with a 6 dB pad, a 3 dB pad and none, 1,500 frames. The estimate
+  // must reach the line's pad code and stay there.
+  localparam int PAD_FRAMES = 1500;
+  localparam int PAD_SETTLED = 1000;
+
+  task automatic detector_run();
+    int gains [3] = '{128, 181, 256};
+    start_lines();
+    add_line(1, 128, -1);
+    add_line(2, 181, -1);
+    add_line(3, 256, -1);
+    line_traffic(PAD_SETTLED);
+    for (int l = 0; l < 3; l++) expect_detector(l, 32'(2 - l), 32'h3, $sformatf("pad gain %0d", gains[l]));
+    line_traffic(PAD_FRAMES - PAD_SETTLED);
+    check_line_fields();
+    for (int l = 0; l < 3; l++) begin
+      expect_detector(l, 32'(2 - l), 32'h3, $sformatf("pad gain %0d", gains[l]));
+      check_line_pad(l, PAD_SETTLED, $sformatf("pad gain %0d", gains[l]));
+    end
+    check_line_echo(2, PAD_SETTLED, "no pad");
+  endtask
+
+  // ROBBED-BIT RUN
+  // A line of uniformly random codewords, and two with bit 0 robbed in one
+  // phase each, 3,000 frames. Only a robbed phase may be flagged, within a few
+  // hundred frames, and every decision repeats its codeword.
+  localparam int ROBBED_FRAMES = 3000;
+  localparam int ROBBED_WITHIN = 600;
+  localparam int ROBBED_POLL = 60;
+
+  task automatic robbed_run();
+    int flagged [3];
+    start_lines();
+    add_line(4, 0, -1);
+    add_line(5, 0, 2);
+    add_line(6, 0, 5);
+    flagged = '{-1, -1, -1};
+    while (line_frames < ROBBED_WITHIN) begin
+      line_traffic(ROBBED_POLL);
+      for (int l = 0; l < 3; l++) begin
+        logic [31:0] word;
+        reg_access(1'b0, state_address(line_slot[l], WORD_DETECTOR), 32'd0, word);
+        if (line_phase[l] < 0 && word[13:8] != 6'd0) begin
+          fail_later($sformatf("random line, slot %0d: robbed-bit flags %b after %0d frames", line_slot[l], word[13:8],
+                               line_frames));
+        end
+        if (line_phase[l] >= 0 && flagged[l] < 0 && word[8 + line_phase[l]]) flagged[l] = line_frames;
+      end
+    end
+    for (int l = 1; l < 3; l++) begin
+      $display("%t phase %0d robbed, slot %0d: flag seen after %0d frames", $realtime, line_phase[l], line_slot[l],
+               flagged[l]);
+      if (flagged[l] < 0) begin
+        fail_later($sformatf("phase %0d robbed, slot %0d: no flag after %0d frames", line_phase[l], line_slot[l],
+                             ROBBED_WITHIN));
+      end
+    end
+    line_traffic(ROBBED_FRAMES - ROBBED_WITHIN);
+    check_line_fields();
+    expect_detector(0, 32'd0, 32'h000F_FF03, "random line");
+    expect_detector(1, 32'h0000_0400, 32'h000F_FF03, "phase 2 robbed");
+    expect_detector(2, 32'h0000_2000, 32'h000F_FF03, "phase 5 robbed");
+    check_line_echo(0, 0, "random line");
+    check_line_echo(1, 0, "phase 2 robbed");
+    check_line_echo(2, 0, "phase 5 robbed");
+  endtask
+
   // WATCHDOG
   // The sweep makes 191 BIST runs of about 52 us each.
   initial begin
@@ -796,6 +1075,7 @@ module prx_part_tb;
     real limit_us;
     limit_us = 300.0;
     if ($value$plusargs("test=%s", name) && name == "part_bist_sweep") limit_us = 15_000.0;
+    if (name == "part_detector" || name == "part_robbed") limit_us = 8_000.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
   end
@@ -832,6 +1112,8 @@ module prx_part_tb;
       "part_traffic": traffic_run();
       "part_bist": bist_run();
       "part_bist_sweep": bist_sweep_run();
+      "part_detector": detector_run();
+      "part_robbed": robbed_run();
       default: fail({"unknown run ", test_name});
     endcase
 

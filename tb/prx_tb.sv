@@ -138,10 +138,19 @@ module prx_tb;
     forever #(tdm_period_ns / 2.0) tdm_clk = ~tdm_clk;
   end
 
+  // A stopped tck stays low from its next falling edge, as a TAP left in
+  // Run-Test/Idle by a host that has gone away.
+  bit tck_stopped;
+
+  initial tck_stopped = 1'b0;
+
   initial begin
     jtag_tck = 1'b0;
     #11.1;
-    forever #(tck_period_ns / 2.0) jtag_tck = ~jtag_tck;
+    forever begin
+      #(tck_period_ns / 2.0);
+      if (jtag_tck || !tck_stopped) jtag_tck = ~jtag_tck;
+    end
   end
 
   // CYCLE COUNT
@@ -159,6 +168,7 @@ module prx_tb;
   `include "prx_tb_tap.svh"
   `include "prx_tb_highway.svh"
   `include "prx_tb_steps.svh"
+  `include "prx_tb_directed.svh"
   `include "prx_tb_runs.svh"
 
   // WATCHDOG

@@ -51,6 +51,14 @@ task automatic egress_build_lists();
   end
 endtask
 
+// Directed runs add their packets while they run, each before its codewords go out.
+function automatic void egress_expect(int call, logic [31:0] data, bit last, bit optional);
+  expected_words[expected_length] = {7'd0, optional, 15'd0, last, 8'(call), data};
+  egress_list[call].push_back(expected_length);
+  expected_length++;
+  if (last && !optional) egress_mandatory_left++;
+endfunction
+
 function automatic string egress_describe(int index);
   logic [63:0] entry;
   entry = expected_words[index];

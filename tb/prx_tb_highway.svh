@@ -5,6 +5,7 @@ bit   highway_finished;
 bit   highway_at_edge;         // the driver has just woken on a tdm_clk edge
 int   highway_sent;
 int   highway_sent_slot [256];
+realtime highway_presented_ns;  // the last codeword's tdm_valid rose
 event highway_codeword;
 bit   highway_verbose;
 
@@ -43,6 +44,7 @@ task automatic highway_codeword_out(logic [31:0] word);
   tdm_slot <= word[23:16];
   tdm_code <= word[15:8];
   tdm_mframe <= word[4:0];
+  highway_presented_ns = $realtime;
   highway_sent++;
   highway_sent_slot[word[23:16]]++;
   if (highway_verbose) $display("%t highway %0d slot %0d code %02h mframe %0d", $realtime, highway_sent, word[23:16], word[15:8], word[4:0]);

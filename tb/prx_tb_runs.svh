@@ -27,7 +27,7 @@ int          build_mframe;
 int          ingress_entries [2] = '{9, 15};
 
 function automatic bit builtin_run(string name);
-  return name == "ingress" || name == "passes";
+  return name == "ingress" || name == "passes" || name == "races" || name == "releases";
 endfunction
 
 function automatic logic [31:0] build_draw();
@@ -266,10 +266,21 @@ task automatic build_builtin(string name);
   end
 
   build_marker = 0;
-  build_act(ACT_LIMIT, 16'd0, 32'd0, name == "passes" ? 32'd2400 : 32'd700);
+  build_act(ACT_LIMIT, 16'd0, 32'd0, name == "passes" ? 32'd2400 : (name == "races" ? 32'd1500 : 32'd700));
   if (name == "ingress") build_ingress();
+  else if (name == "races" || name == "releases") build_directed(name);
   else build_passes_run();
 endtask
+
+// RUNS: RACES AND RELEASES
+// Their steps drive the highway and add their packets themselves.
+function automatic void build_directed(string name);
+  build_step(STEP_EGRESS_MODE, EGRESS_RANDOM);
+  build_setup();
+  build_mark(1'b1);
+  build_step(name == "races" ? STEP_RACES : STEP_RELEASES, 0);
+  build_step(STEP_DRAIN, 3000);
+endfunction
 
 // The counts run replays the workload's vectors and adds a read of every call's
 // count word before the traffic and after it has drained.

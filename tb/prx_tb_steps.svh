@@ -43,6 +43,8 @@ localparam int STEP_ACCOUNT_START    = 23;
 localparam int STEP_ACCOUNT_CHECK    = 24;
 localparam int STEP_COUNTS_BEFORE    = 25;
 localparam int STEP_COUNTS_CHECK     = 26;
+localparam int STEP_RACES            = 27;
+localparam int STEP_RELEASES         = 28;
 
 // STEP STATE
 longint      core_release_cycle;          // core cycle of the last core reset release
@@ -152,6 +154,8 @@ task automatic run_step(logic [103:0] entry);
     STEP_ACCOUNT_CHECK: account_check_step(int'(data));
     STEP_COUNTS_BEFORE: counts_read(counts_before);
     STEP_COUNTS_CHECK: counts_check_step();
+    STEP_RACES: races_step();
+    STEP_RELEASES: releases_step();
     default: fail($sformatf("unknown step %0d", code));
   endcase
 endtask
@@ -605,8 +609,8 @@ task automatic bus_checks_step();
     tags[6] = ahb_push(request);
     request = ahb_make(1'b0, partition_register(k + 1, 10'h204), 32'd0);
     request.check = 1'b1;
-    request.expect_data = value;
-    request.expect_mask = 32'h0000_0007;
+    request.expect_data = 32'd0;
+    request.expect_mask = 32'hFFFF_FFFF;
     tags[7] = ahb_push(request);
     ahb_wait(tags[7], data, resp);
   end
@@ -617,7 +621,7 @@ task automatic bus_checks_step();
     logic [31:0] value;
     logic [31:0] mask;
     address = k[0] ? (k[1] ? REG_STATUS : REG_ID) : (k[2] ? partition_register(k >> 1, 10'h204) : REG_CTRL);
-    value = k[0] ? (k[1] ? 32'h0000_0001 : 32'h5052_5801) : 32'h0000_0003;
+    value = k[0] ? (k[1] ? 32'h0000_0001 : 32'h5052_5801) : (k[2] ? 32'h0000_0000 : 32'h0000_0003);
     mask = k[0] ? (k[1] ? 32'h0000_0001 : 32'hFFFF_FFFF) : 32'h0000_0007;
     if (k == 0) tags[5] = ahb_push(ahb_make(1'b1, REG_CTRL, 32'h0000_0003));
     request = ahb_make(1'b0, address, 32'd0);
@@ -660,10 +664,10 @@ function automatic int pass_write_classify(int word, logic [31:0] value, logic [
       int differing;
       differing = 0;
       for (int h = 0; h < 6; h++) begin
-        if (result[14 + 3 * h +: 3] != value[14 + 3 * h +: 3] || result[8 + h] != value[8 + h]) differing++;
+        if (result[14 + h] != value[14 + h] || result[8 + h] != value[8 + h]) differing++;
       end
-      if (differing <= 1 && result[1:0] == value[1:0] &&
-          (result[7:2] == 6'd0 || result[7:2] == 6'd1 || result[7:2] == 6'h3F)) return 1;
+      if (differing <= 1 && result[1:0] == value[1:0] && result[31:28] == 4'd0 &&
+          (result[7:2] == 6'd0 || result[7:2] == 6'd8 || result[7:2] == 6'h38 || result[7:2] == 6'h3F)) return 1;
     end
     6: if (result == {16'd0, value[15:0] + 16'd1}) return 1;
     default: ;
