@@ -113,8 +113,18 @@ dict for {name pins} $clock_drivers {
   } elseif {$master eq "sg13g2_buf_16"} {
     set x 0
     set y 0
+    # A partition's clock pin counts at the pin itself, since the
+    # instance's location is its far corner: in run 021 a buffer for
+    # u_part1's pin stood 1.1 mm away and made that partition 0.7 ns late.
     foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+      set term [sta::sta_to_db_pin $pin]
+      if {[[[$term getInst] getMaster] isBlock]} {
+        set box [$term getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [[$term getInst] getLocation] pin_x pin_y
+      }
       incr x $pin_x
       incr y $pin_y
     }
