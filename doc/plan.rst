@@ -357,3 +357,13 @@ Changes since the freeze:
      - A failing test: the partition bench's ``test=part_bist`` saw ``cw_ready`` high for one cycle at the end of every March C- run, where the interface specification keeps it low during BIST and the sweep after it. In that cycle a register access could also have been granted just before the sweep cleared the state store.
    * - The egress packer's output and skid registers load through data enables on the free-running clock, in place of the two clock gates whose enables held ``egr_ready`` (rtl/top/egress_packer.sv).
      - A timing report: flat timing of run 014 at the slow corner in func and mbist gave -0.236 ns from the port ``egr_ready`` through a 1.5 ns ``sg13g2_nor2_1`` into the enable of the output clock gate, whose own clock arrived 1.9 ns before the mean of the port registers that the port budget counts from; sign-off's top-level timing had the same path at +0.123 ns. A clock gate's enable must settle before the gate's own, earlier clock edge, so the port's budget was shortened by the gate's place in the tree. The skid register's enable also held ``egr_ready``. The top's bench passed on the change (13 of 13 items).
+   * - Each decision carries ``dec_count`` in place of ``dec_fresh``, the partition's ``PLEN`` goes, and the egress packer judges a packet by the count against ``CTRL``'s length (rtl/part/detector.sv, part_egress.sv, part_regs.sv, prx_part.sv; rtl/top/decision_gather.sv, egress_packer.sv, prx_regs.sv).
+     - Failing tests: ``test=races`` sends a packet with an octet of an earlier round when a ``CTRL`` length change races a decision.
+   * - The pad and robbed-bit statistics follow the rules of the Detector section (rtl/part/detector.sv).
+     - Failing tests: ``test=part_detector`` (a 6 dB line stays at pad code 0) and ``test=part_robbed`` (a clean random line is flagged and its decisions change).
+   * - The highway side's copies of core-ready and of the FIFO clear take no highway reset, and a highway reset clears both halves of ``DISCARDS`` (rtl/top/ingress_fifo.sv, slot_dealer.sv).
+     - Failing tests: ``test=releases`` loses the codeword at the first highway edge after the release, and reads ``DISCARDS[31:16]`` unchanged after a highway reset.
+   * - The TAP start synchronizer and edge detector reset high (rtl/top/mbist_ctrl.sv).
+     - A failing test: ``test=releases`` sees a whole BIST run after each core reset while the TAP start level stays high.
+   * - The dealer registers ``cw_valid`` and sends only under a ``cw_ready`` that has been high for two cycles (rtl/top/slot_dealer.sv).
+     - A constraint fault: ``cw_valid`` was a gate of the partition's own ``cw_ready``, so the partition's two 40% port budgets could not both hold (tests/test_partition_ports.py).

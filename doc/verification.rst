@@ -308,7 +308,7 @@ The BIST engine then dropped its hold in the cycle before the sweep became busy,
 
 The columns come from one ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants``, the top bench's as sign-off's figure for the design's own bench. At a release only the design's own bench counts. Its 26 of 30 meets the bar there because ``test=ingress`` catches the partition's reset synchronizer bypassed and ``test=releases`` a changed constant in the pad statistic's threshold, which no other top run reaches. The partition bench adds ``dec_seq`` without reset. A release run cannot be limited to these checks (sign-off refuses ``--release`` with ``--only``), so that bar is read from sign-off's note on the design's own bench.
 
-Each check was also shown to fail on a copy of the partition RTL with one planted fault, outside the repository.
+Each check was also shown to fail on a copy of the partition RTL with one planted fault, outside the repository. The lines below were printed by the bench of release 1.1, whose decision checks named ``dec_fresh``. The bench now prints the expected and seen ``dec_count`` in their place, and these faults were not planted again with it.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ Each check was also shown to fail on a copy of the partition RTL with one plante
    * - the shaping term left out
      - ``ERROR decision 1: slot 0 seq 1 octet 0xf9 fresh 1, expected slot 0 seq 1 octet 0xb6 fresh 1``
 
-The checks of ``test=part_bist_sweep`` were each shown to fail on a copy of the bench with one line changed, outside the repository. Run against the partition's mutants from sign-off's mutated build, the sweep also fails on mutant 0 (a BIST data select, caught by the other runs as well) and passes on the six survivors of the partition's draw, so it catches no mutant that the listed runs miss.
+The checks of ``test=part_bist_sweep`` were each shown to fail on a copy of the bench with one line changed, outside the repository. Its lines below also come from the bench of release 1.1. Run against the partition's mutants from sign-off's mutated build, the sweep also fails on mutant 0 (a BIST data select, caught by the other runs as well) and passes on the six survivors of the partition's draw, so it catches no mutant that the listed runs miss.
 
 .. list-table::
    :header-rows: 1
