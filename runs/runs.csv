@@ -31,3 +31,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 019-clean-build,prx_top signed off (PASS; record 20 of 20) in one uninterrupted make signoff of 0843600 after its repair round and two ECO rounds; final database equal to run 018's,0.165,0.000,0.068,0,0,399631
 020-clean-build,prx_part signed off (PASS; record 19 of 19) in one uninterrupted make signoff of b10e020 with the grown benches; release run PASS; figures equal to run 019's,0.037,0.000,0.081,0,0,435670
 020-clean-build,prx_top signed off (PASS; record 20 of 20) in one uninterrupted make signoff of b10e020 after its repair round and two ECO rounds; release run PASS; picture equal to run 019's,0.165,0.000,0.068,0,0,399631
+021-release-1-1-faults,prx_part signed off (PASS; recorded) after two repair rounds and two ECO rounds with the mends for release 1.1's faults; release run PASS,0.005,0.000,0.080,0,0,443906
+021-release-1-1-faults,prx_top signed off (PASS; recorded) after its repair round and six ECO rounds; own clock-tree check fails 4 of 26 (coefficient bank 1 leads by 0.176 ns),0.205,0.000,0.080,0,0,419771
