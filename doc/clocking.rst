@@ -11,7 +11,7 @@ The stock tree builder runs from the partition's clock pin with clusters of eigh
 flow/clock_balance.tcl pads the early leaves after the tree.
 
 - Each leaf net whose registers all arrive earlier than the latest register less ``PRX_CLOCK_SPREAD`` (0.25 ns) gets buffers in front of those registers, one for every ``PRX_PAD_STEP`` (0.12 ns) that it is short, placed at the registers' centroid.
-- An SRAM whose clock leads its latest read register by more than ``PRX_SRAM_LEAD`` (0.07 ns) gets a buffer on its clock pin. Otherwise the floor for its read registers rises to the SRAM's arrival less that lead.
+- An SRAM whose clock leads its latest read register by more than ``PRX_SRAM_LEAD`` (0.07 ns) gets a buffer on its clock pin. Otherwise the floor for its read registers rises to the SRAM's arrival less that lead. A leaf of read registers that is padded for the spread has no ceiling of its own, so in the same round the SRAM gets as many buffers as keep it within that lead of the padded leaf's estimate (arrival plus one ``PRX_PAD_STEP`` a buffer).
 - The rounds repeat until nothing is short, and the first round's latest register stays the goal, so that an overshoot does not raise the floor.
 - Arrivals are the earlier of a pin's rise and fall, so that a register behind a clock inverter counts from the clock's rising edge.
 

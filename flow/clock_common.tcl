@@ -110,29 +110,37 @@ proc ::balance_round {} {
     dict set floor $name [expr {$latest - $::balance_spread}]
   }
 
-  # SRAM clock pins against their readers
-  set padded 0
+  # SRAM clock pins against their readers. An SRAM that leads its latest
+  # reader by more than the share gets a buffer; otherwise its readers' floor
+  # rises to the SRAM's arrival less the share.
+  set sram_pins [dict create]
+  set sram_buffers [dict create]
+  set reader_of [dict create]
   foreach pin $memories {
     set readers [lsort -unique [concat {*}[lmap output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {::read_clock_pins $output 8}]]]
     if {$readers eq ""} {
       continue
     }
-    set sram [dict get $arrival [get_full_name $pin]]
+    set name [get_full_name $pin]
+    # The macro's other pins on the same net (A_BIST_CLK beside A_CLK) move
+    # with it. all_registers gives A_CLK alone, and in run 014 each padded
+    # SRAM left its A_BIST_CLK on the leaf net, up to 0.4 ns early.
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set together {}
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+      set other_net [get_nets -quiet -of_objects $other]
+      if {$other_net ne "" && [get_full_name $other_net] eq $net} {
+        lappend together $other
+      }
+    }
+    dict set sram_pins $name $together
+    foreach reader $readers {
+      dict lappend reader_of $reader $name
+    }
+    set sram [dict get $arrival $name]
     set last [tcl::mathfunc::max {*}[lmap reader $readers {dict get $arrival $reader}]]
     if {$last - $sram > $::balance_lead} {
-      # The macro's other pins on the same net (A_BIST_CLK beside A_CLK) move
-      # with it. all_registers gives A_CLK alone, and in run 014 each padded
-      # SRAM left its A_BIST_CLK on the leaf net, up to 0.4 ns early.
-      set net [get_full_name [get_nets -of_objects $pin]]
-      set together {}
-      foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
-        set other_net [get_nets -quiet -of_objects $other]
-        if {$other_net ne "" && [get_full_name $other_net] eq $net} {
-          lappend together $other
-        }
-      }
-      ::pad_pins $together [regsub -all {[^A-Za-z0-9_]} [get_name [get_cells -of_objects $pin]] _]
-      incr padded
+      dict set sram_buffers $name 1
     } else {
       foreach reader $readers {
         set wanted [expr {$sram - $::balance_lead}]
@@ -144,6 +152,7 @@ proc ::balance_round {} {
   }
 
   # Early leaf nets
+  set padded 0
   set leaves [dict create]
   foreach name [dict keys $arrival] {
     set pin [get_pins $name]
@@ -153,16 +162,42 @@ proc ::balance_round {} {
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $name
   }
   # A leaf that is short by several buffers' delay gets them in one round.
+  # A leaf of an SRAM's readers has no ceiling of its own, so the SRAM gets
+  # as many buffers as it takes to stay within the share of the padded leaf:
+  # in run 021 the routed repair rounds padded coefficient bank 1's read
+  # registers twice and left the bank 0.176 ns ahead of them.
   dict for {net names} $leaves {
     set short 1e9
+    set leaf_last 0.0
     foreach name $names {
       set short [expr {min($short, [dict get $floor $name] - [dict get $arrival $name])}]
+      set leaf_last [expr {max($leaf_last, [dict get $arrival $name])}]
     }
     if {$short > 0.02} {
       set buffers [expr {max(1, min(8, int($short / $::env(PRX_PAD_STEP))))}]
       ::pad_pins [get_pins $names] [regsub -all {[^A-Za-z0-9_]} [lindex [split $net /] end] _] $buffers
       incr padded
+      set padded_last [expr {$leaf_last + $buffers * $::env(PRX_PAD_STEP)}]
+      foreach name $names {
+        if {![dict exists $reader_of $name]} {
+          continue
+        }
+        foreach sram [dict get $reader_of $name] {
+          set over [expr {$padded_last - [dict get $arrival $sram] - $::balance_lead}]
+          if {$over > 0} {
+            set wanted [expr {min(8, int(ceil($over / $::env(PRX_PAD_STEP))))}]
+            if {![dict exists $sram_buffers $sram] || [dict get $sram_buffers $sram] < $wanted} {
+              dict set sram_buffers $sram $wanted
+            }
+          }
+        }
+      }
     }
+  }
+  dict for {sram buffers} $sram_buffers {
+    puts [format "clock balance: %s gets %d buffers" $sram $buffers]
+    ::pad_pins [dict get $sram_pins $sram] [regsub -all {[^A-Za-z0-9_]} [get_name [get_cells -of_objects [get_pins $sram]]] _] $buffers
+    incr padded
   }
   puts [format "clock balance: latest %.3f ns, %d nets padded" $latest $padded]
   return $padded

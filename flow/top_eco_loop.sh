@@ -5,11 +5,14 @@
 # that the round reads). A round runs only when that report still has an item
 # that is not passed (flow/eco_needed.py), or while the flat clock tree
 # (tests/timing/clock_tree.py, our own check of the specification's skew and
-# its split) fails an item, and the loop ends when nothing is left, when a
+# its split) fails an item that the top can mend, and the loop ends when nothing is left, when a
 # round changes no net, or after PRX_ECO_MAX_ROUNDS rounds. The clock tree is
 # measured on each round's extraction and kept under build/own/eco_clock/ROUND,
 # so that the record can give every round's figures. PRX_ECO_FIRST_ROUND
-# continues the numbering of an earlier loop. Called from the repository's
+# continues the numbering of an earlier loop. An SRAM lead or a register
+# spread inside a partition is the partition's own tree, which no top round
+# changes: such items are listed in the summary but start no round (run 021
+# ran rounds 3 to 7 on four partition leads alone). Called from the repository's
 # root by make.
 set -u
 max_rounds=${PRX_ECO_MAX_ROUNDS:-8}
@@ -40,12 +43,18 @@ for round in $(seq "$first_round" "$max_rounds"); do
     echo "round $round: the flat clock tree could not be measured" | tee -a "$summary"
     exit 1
   fi
+  # Items inside a partition (lead u_partN/..., spread u_partN) are left out.
+  top_failed=$(grep -E "^FAIL " "build/own/eco_clock/clock_tree_$round.log" | grep -cvE "^FAIL (lead|spread) u_part[0-9]")
+  part_failed=$((clock_failed - top_failed))
+  if [ "$part_failed" -gt 0 ]; then
+    echo "round $round: $part_failed flat clock tree items fail inside a partition, which no top round changes" | tee -a "$summary"
+  fi
   echo "round $round: clock tree before it: $(grep -E '^(PASS|FAIL) (insertion|skew|balance)' "build/own/eco_clock/clock_tree_$round.log" | tr '\n' ';')" | tee -a "$summary"
   python3 flow/eco_needed.py "$extract/report.json" > "build/own/eco_clock/needed_$round.log"
   needed=$?
   tail -n 1 "build/own/eco_clock/needed_$round.log" | sed "s/^/round $round: /" | tee -a "$summary"
-  if [ "$needed" -eq 1 ] && [ "$clock_failed" -gt 0 ]; then
-    echo "round $round: sign-off's timing report calls for nothing, but the flat clock tree fails $clock_failed items" | tee -a "$summary"
+  if [ "$needed" -eq 1 ] && [ "$top_failed" -gt 0 ]; then
+    echo "round $round: sign-off's timing report calls for nothing, but the flat clock tree fails $top_failed items" | tee -a "$summary"
   elif [ "$needed" -eq 1 ]; then
     echo "round $round: not run, sign-off's timing report and the flat clock tree call for nothing" | tee -a "$summary"
     exit 0

@@ -30,7 +30,8 @@ report = {"checks": {"slack": {"status": "open" if fails else "pass",
 (out / "report.json").write_text(json.dumps(report))
 """
 
-# The flat clock tree: FAIL on skew in the rounds that CLOCK_FAILS lists, and
+# The flat clock tree: FAIL on skew in the rounds that CLOCK_FAILS lists, on
+# an SRAM lead inside a partition in those that CLOCK_PART_FAILS lists, and
 # with CLOCK_BROKEN a crash that names no item.
 CLOCK_STUB = """#!/usr/bin/env python3
 import os, sys
@@ -39,10 +40,12 @@ if os.environ.get("CLOCK_BROKEN"):
     print("Traceback: no SPEF")
     sys.exit(2)
 fails = round_ in [int(r) for r in os.environ.get("CLOCK_FAILS", "").split(",") if r]
+inside = round_ in [int(r) for r in os.environ.get("CLOCK_PART_FAILS", "").split(",") if r]
 print("PASS insertion 4.549 ns")
 print(("FAIL" if fails else "PASS") + " skew 0.8 ns against 0.7 ns")
 print("PASS balance 0.226 ns")
-sys.exit(1 if fails else 0)
+print(("FAIL" if inside else "PASS") + " lead u_part2/u_coef1/g_wide.u_macro: +0.176 ns over 64 read registers")
+sys.exit(1 if fails or inside else 0)
 """
 
 # The round: records its call and writes the router's line, with the nets
@@ -73,7 +76,7 @@ def loop(tmp_path, script_edit=None, **env):
         path.write_text(text)
         path.chmod(0o755)
     environment = {key: value for key, value in os.environ.items()
-                   if key not in ("SIGNOFF_FAILS", "CLOCK_FAILS", "CLOCK_BROKEN", "ROUND_CHANGES")}
+                   if key not in ("SIGNOFF_FAILS", "CLOCK_FAILS", "CLOCK_PART_FAILS", "CLOCK_BROKEN", "ROUND_CHANGES")}
     environment.update(SIGNOFF=str(tmp_path / "stub_signoff"), MAKE=str(tmp_path / "stub_make"),
                        STUB_STATE=str(state), PRX_ECO_MAX_ROUNDS="4", **env)
     done = subprocess.run(["bash", "flow/top_eco_loop.sh"], cwd=repo, env=environment,
@@ -95,11 +98,37 @@ def test_without_the_clock_rule_the_case_is_caught(tmp_path):
     # A loop that left out the clock tree's rule would end at round 1; the
     # case above would then fail.
     def drop_rule(script):
-        return script.replace('[ "$needed" -eq 1 ] && [ "$clock_failed" -gt 0 ]', "false")
+        return script.replace('[ "$needed" -eq 1 ] && [ "$top_failed" -gt 0 ]', "false")
     done, calls, summary = loop(tmp_path, script_edit=drop_rule, CLOCK_FAILS="1")
     assert done.returncode == 0
     assert calls == []
     assert "round 1: not run" in summary
+
+
+def test_partition_clock_items_start_no_round(tmp_path):
+    # An SRAM lead inside a partition is listed but starts no top round.
+    done, calls, summary = loop(tmp_path, CLOCK_PART_FAILS="1,2")
+    assert done.returncode == 0, done.stdout + done.stderr
+    assert calls == []
+    assert "round 1: 1 flat clock tree items fail inside a partition, which no top round changes" in summary
+    assert "round 1: not run" in summary
+
+
+def test_partition_items_counted_as_top_items_are_caught(tmp_path):
+    # A loop that counted the partition's items as the top's would run a
+    # round on them; the case above would then fail.
+    def count_all(script):
+        return script.replace('[ "$needed" -eq 1 ] && [ "$top_failed" -gt 0 ]', '[ "$needed" -eq 1 ] && [ "$clock_failed" -gt 0 ]')
+    done, calls, summary = loop(tmp_path, script_edit=count_all, CLOCK_PART_FAILS="1")
+    assert done.returncode == 0
+    assert len(calls) == 1
+
+
+def test_a_top_item_beside_a_partition_item_starts_a_round(tmp_path):
+    done, calls, summary = loop(tmp_path, CLOCK_FAILS="1", CLOCK_PART_FAILS="1")
+    assert done.returncode == 0
+    assert len(calls) == 1
+    assert "but the flat clock tree fails 1 items" in summary
 
 
 def test_nothing_called_for_runs_no_round(tmp_path):
