@@ -428,6 +428,9 @@ Own checks
    * - every partition input is driven straight from a flip-flop of the top, except ``core_clk``, ``core_rst_n`` (retimed inside) and the scan controls (Yosys with ``read_slang``, the partition as a black box)
      - ``make model-test`` (tests/test_partition_ports.py)
      - tests/cases/partition_ports_bad (a valid pin gated by the block's own ready, beside a registered one). On the RTL of commit 4532609 the check reports ``u_part0.cw_valid[0] driven by $and`` and the same for the other three partitions
+   * - no codeword reaches a full partition queue: the dealer (rtl/top/slot_dealer.sv) against the four partitions' queues (rtl/part/part_ingress.sv), with the FIFO, core readiness, highway resets, the core's accept level and its pops free; a proof by SymbiYosys with ABC's PDR, and a cover run that reaches a full queue and an arrival at a queue of three
+     - ``make model-test`` (tests/test_dealer_queue.py, harness tests/formal/dealer_queue.sv)
+     - two planted faults in copies of the RTL, each failing the proof: the dealer sending under a ready high in one cycle only (the plain registered valid), and the partition's ready leaving out the codeword that its own ready of the last cycle may have let in
 
 Final netlists
 --------------

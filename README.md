@@ -52,7 +52,7 @@ Open:
 - The partition's setup margin is +0.005 ns (run 021), in `u_ctrl/u_setup`, against +0.037 ns in run 020.
 - The pad detector judges the estimate by how often decisions reach the top eighth of the codes. A line whose traffic uses codes 120 to 127 less than one eighth as often as codes 96 to 119 drifts and hunts, and a clean line of uniformly random codewords starts one false hunt from the cleared state on about 2 lines in 10,000 in the model (doc/plan.rst, Detector). The bench's detector runs use mu-law only, with one fixed draw.
 - `test=races` sweeps the `CTRL` write in 10 ns steps, so a race window narrower than a step could be missed; its case after a BIST run passes on release 1.1 too. `test=releases` finds a flushed codeword for the `DISCARDS` case by trying five BIST start offsets, so a change of about 100 ns in the BIST start's latency would fail it without a fault.
-- No bench run within the specification fills the partition's codeword queue, so the dealer's rule of a ready high for two cycles is shown only by a state model outside the repository and by the registered-handshake check.
+- No bench run within the specification fills the partition's codeword queue. The dealer's rule of a ready high for two cycles is shown by a proof on the RTL of the dealer and the four partition queues (tests/test_dealer_queue.py), not by a simulation through the ports.
 - The power-virus instance runs (runs/016-power-virus-ir.rst, last from run 019) and the hand-off folder (last written for run 018; doc/integration.rst's pin table still names `dec_fresh`) were not written again for run 021.
 - Which endpoints make the difference in `excepted_endpoints` between run 017's hand-built top (2,504), runs 018 to 020 (2,492) and run 021 (2,502) was not traced.
 - Our flat timing reads the flow platform's cell Liberty (revision 0.1.3), the one the flow and sign-off use. On the kit's newer copy (revision 0.1.4) run 018 failed setup by 0.296 ns at the partition's setup multiplier; run 021 was not timed on it.
@@ -61,7 +61,7 @@ Open:
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, SymbiYosys with ABC and Yices (tests/test_dealer_queue.py), Verilator, Icarus Verilog, KLayout, Python 3.11 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Commands
 
