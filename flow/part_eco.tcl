@@ -181,6 +181,15 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $resized buffers resized, $inserted inserted"
 
+# SETUP
+# The routed repair rounds judge setup with the flow's own extraction. In
+# run 022 sign-off's extraction left the setup multiplier's path into gain at
+# -0.030 ns through three ECO rounds that repaired only slew, load, fanout
+# and clock pins, so a miss that the loop was called for stayed untouched.
+# Setup is repaired here with sign-off's extraction, to PRX_ECO_SETUP_MARGIN
+# for the rerouted nets, before hold.
+repair_timing -setup -setup_margin $::env(PRX_ECO_SETUP_MARGIN)
+
 # HOLD MARGIN
 # The strengthened drivers take hold slack from the SRAM inputs: in run 014
 # the partition ended at +0.017 ns at coefficient bank 1's A_DIN[62] at the

@@ -30,3 +30,9 @@ export PRX_SCAN_CHAINS = core_clk {0 1 2 3}
 export PRX_CLOCK_SPREAD = 0.25
 export PRX_SRAM_LEAD = 0.07
 export PRX_PAD_STEP = 0.12
+
+# ECO
+# Setup margin of the partition's ECO rounds, judged with sign-off's
+# extraction, with room for the nets that the round reroutes, whose new
+# wires it does not see.
+export PRX_ECO_SETUP_MARGIN = 0.04
