@@ -142,7 +142,7 @@ Run 014's flat figures had four causes, which we found by reading its paths and 
 - The partitions' clock pins were driven in pairs. One ``sg13g2_buf_16`` pad stood between the two partitions of a column and drove both pins, 0.39 pF in all, since each pin carries the partition's inner root net with two ``sg13g2_buf_16`` and 144 fF of wire. The pins saw 0.34 ns (``u_part0``) to 0.53 ns (``u_part3``) of slew, against the 0.24 ns that the partition was built and its views were written with (an ``sg13g2_buf_4`` at the pin). The trunk now gives each partition pin its own ``sg13g2_buf_16`` 8 um outside it (flow/top_clock_trunk.tcl), and a later pad in front of a partition stands at its pin rather than at the partition's middle (flow/clock_common.tcl).
 - An SRAM's ``A_BIST_CLK`` was left behind when its ``A_CLK`` was padded. ``all_registers`` gives ``A_CLK`` alone, so the leaf trim moved only that pin onto a pad. In every partition coefficient bank 0 and the delay-line store kept ``A_BIST_CLK`` on the leaf net, 0.12 and 0.20 ns before ``A_CLK``, and at the top each ECO round's trim split ring SRAM 0's pins again after flow/top_post_cts.tcl had joined them, until ``A_BIST_CLK`` led its read registers by 0.42 ns. The trim now pads an SRAM's clock pins on one net together, and each top ECO round joins ``A_BIST_CLK`` to ``A_CLK``'s net again (flow/top_eco_extra.tcl). That cured the delay-line store, whose pins shared a net when its routed repair padded it, and the ring SRAMs. It did not cure coefficient bank 0: the partition's tree builder had already put its two pins on different leaf nets, so its ``A_BIST_CLK`` still led its read registers by 0.135 ns in run 015. flow/post_cts.tcl now joins every SRAM's ``A_BIST_CLK`` to its ``A_CLK`` net right after the tree and before the balance, at both levels, and removes the tree buffers that the move leaves without loads. In run 017 it moved coefficient bank 0's ``A_BIST_CLK`` off a chain of eight delay buffers that the tree builder had given that pin alone, and removed them.
 - The top's leaves were trimmed to 0.3 ns below the latest sink. A partition pin counts at its mean inner latency, so the top's registers settled 0.27 to 0.51 ns before the partitions' centres. The floor is now 0.15 ns. With the partitions' own 0.25 ns of spread, centres that lie within 0.15 ns and SRAM leads within 0.1 ns, the chip's skew stays within 0.125 + 0.15 + 0.125 + 0.1 = 0.5 ns in the flow's estimate, which leaves 0.2 ns of the 0.7 ns for the difference between the flow's and sign-off's extraction.
-- The ECO rounds changed the tree without measuring it. flow/top_eco_loop.sh now measures the flat tree with ``tests/timing/clock_tree.py`` on each round's own sign-off extraction, before the round, and stops when sign-off's timing report asks for nothing more.
+- The ECO rounds changed the tree without measuring it. flow/top_eco_loop.sh now measures the flat tree with ``tests/timing/clock_tree.py`` on each round's own sign-off extraction, before the round, and stops when sign-off's timing report asks for nothing more. Items that lie inside a partition, an SRAM lead or the spread of its registers, are listed in the loop's summary but start no top round, since no top round edits the partition's tree.
 
 The plan's split of the 0.7 ns (0.35 ns inside a partition, 0.25 ns of balance and 0.1 ns of SRAM lead) is unchanged.
 
