@@ -33,3 +33,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 020-clean-build,prx_top signed off (PASS; record 20 of 20) in one uninterrupted make signoff of b10e020 after its repair round and two ECO rounds; release run PASS; picture equal to run 019's,0.165,0.000,0.068,0,0,399631
 021-release-1-1-faults,prx_part signed off (PASS; recorded) after two repair rounds and two ECO rounds with the mends for release 1.1's faults; release run PASS,0.005,0.000,0.080,0,0,443906
 021-release-1-1-faults,prx_top signed off (PASS; recorded) after its repair round and six ECO rounds; own clock-tree check fails 4 of 26 (coefficient bank 1 leads by 0.176 ns),0.205,0.000,0.080,0,0,419771
+022-clock-lead-and-eco-setup,prx_part signed off (PASS; recorded) after two repair rounds and four ECO rounds (the last with setup repair); release run in the record,0.078,0.000,0.080,0,0,443566
+022-clock-lead-and-eco-setup,prx_top signed off (PASS; recorded) after its repair round and one ECO round; own checks pass every item (clock tree 26 of 26),0.086,0.000,0.042,0,0,407200
