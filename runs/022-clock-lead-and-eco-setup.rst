@@ -116,10 +116,10 @@ On this run's databases, ``signoff run signoff/prx_part.toml --release --out bui
 
 .. code-block:: text
 
-   PART_RELEASE_LINE
+   SIGNOFF PASS prx_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS prx_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-PART_RELEASE_TEXT The top's compares its record 20 of 20, and its bench catches 27 of 30 (90%) and 15 of 20 (75%) with 96.5% of lines and 95.2% of branches.
+Both pass. The partition's release run compares its record 19 of 19, and its own bench catches 26 of 30 (86.7%) and 16 of 20 (80%) with 98.6% of lines and 96.6% of branches, which meets the release bars of 26 and 14. The top's compares its record 20 of 20, and its bench catches 27 of 30 (90%) and 15 of 20 (75%) with 96.5% of lines and 95.2% of branches.
 
 Power virus, hand-off and the kit's newer Liberty
 -------------------------------------------------

@@ -2,24 +2,24 @@
 
 Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-access concentrator, in IHP SG13G2 at 118 MHz. It takes G.711 codewords from the span framers' TDM highway, deals each slot to one of four hardened partitions (64 slots each, one time-shared 64-tap adaptive equalizer, four SRAMs), slices each call against the pad- and robbed-bit-adjusted G.711 level set, and packs the decided octets into per-call rings toward the host packet engine. The top holds two more SRAMs, an AHB-Lite register file, memory BIST of all 18 SRAMs and an IEEE 1149.1 TAP.
 
-![The final top of run 021 with the partitions' layout merged in](runs/prx_top_layout021.png)
+![The final top of run 022 with the partitions' layout merged in](runs/prx_top_layout022.png)
 
-**Status: both levels give SIGNOFF PASS on run 021 (commits `74bbfe1` to `a9cb7c5`), the layout of the mends for release 1.1's seven faults; our own flat clock-tree check fails four of its 26 items (coefficient bank 1 of every partition leads its read registers by +0.176 ns against the 0.1 ns share of the skew budget, while the core skew of 0.463 ns meets its 0.7 ns target), so the design is not signed off as a whole.** Run 021 (runs/021-release-1-1-faults.rst) is the layout of a fresh clone. It was not one uninterrupted `make signoff`: it was stopped twice to mend the flow (a clock buffer fanout of 16 and a read-data net lengthened by the partition's ECO, and a top ECO buffer placed 1.1 mm from a partition's clock pin), each time restarting from the saved database of the stage that changed. Sign-off with `--record` gives SIGNOFF PASS prx_part (29 groups) and SIGNOFF PASS prx_top (30 groups), and their figures are now those of runs/signoff.csv. `signoff run --release` passes at the partition (30 groups, record 19 of 19) and at the top (31 groups, record 20 of 20). Release 1.1 (commit `f68c017`, run 018) is the last declared release, and its faults are listed in doc/design_review.rst. The figures below are run 021's at commit `a9cb7c5` unless a row says otherwise.
+**Status: both levels give SIGNOFF PASS on run 022 (flow of commit `0bc829a`, RTL, constraints and benches unchanged since run 021), and our own checks pass every item, the flat clock tree 26 of 26 among them.** Run 022 (runs/022-clock-lead-and-eco-setup.rst) is the layout of a fresh clone with two flow mends: the clock balance pads an SRAM together with its read registers' leaf, so that padding for the spread no longer carries the readers past the SRAM-lead share (run 021's coefficient bank 1 at +0.176 ns is now +0.064 ns), and the partition's ECO rounds repair setup with sign-off's extraction. It was not one uninterrupted `make signoff`: it was stopped once, after three partition ECO rounds that could not mend a -0.030 ns setup miss, and continued from that database with the second mend, the top starting again from synthesis. Sign-off with `--record` gives SIGNOFF PASS prx_part (29 groups) and SIGNOFF PASS prx_top (30 groups), and their figures are now those of runs/signoff.csv. `signoff run --release` passes at the partition (30 groups, record 19 of 19) and at the top (31 groups, record 20 of 20). The figures were committed at `e0f15ac`. Release 1.1 (commit `f68c017`, run 018) is the last declared release, and its faults, mended since, are listed in doc/design_review.rst. The figures below are run 022's unless a row says otherwise.
 
 ## Targets and results
 
-| target | limit | measured in run 021 | source |
+| target | limit | measured in run 022 | source |
 |---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty, every mode | 0 | `prx_part` +0.005 ns; `prx_top` +0.205 ns; flat +0.005 ns in func and mbist (inside `u_part1`), +0.470 ns in shift, 18 of 18 items | sign-off, `make flat-timing` |
-| hold, every mode and corner | 0 | `prx_part` +0.080 ns; `prx_top` +0.080 ns; flat +0.236 ns slow and +0.080 ns fast | sign-off, `make flat-timing` |
+| setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty, every mode | 0 | `prx_part` +0.078 ns; `prx_top` +0.086 ns; flat +0.078 ns in func and mbist (inside `u_part1`), +0.145 ns in shift, 18 of 18 items | sign-off, `make flat-timing` |
+| hold, every mode and corner | 0 | `prx_part` +0.080 ns; `prx_top` +0.042 ns; flat +0.195 ns slow and +0.042 ns fast | sign-off, `make flat-timing` |
 | pass length | at most 44 cycles | 39 | `test=workload`, `FIGURE pass_cycles` |
 | decision latency, first delay-line read to registered decision | at most 28 cycles | 27 | `test=workload`, `FIGURE decision_latency` |
-| core insertion delay, `core_clk` port to any flop or SRAM | at most 5.1 ns | 4.892 ns flat | `make clock-tree` |
-| core skew | at most 0.7 ns | 0.463 ns flat; at most 0.289 ns inside a partition (share 0.35 ns); the groups' balance 0.233 ns (share 0.25 ns); SRAM clock leads: coefficient bank 1 of each partition +0.176 ns, **over its 0.1 ns share** (4 of 26 items fail), every other SRAM at most +0.094 ns | `make clock-tree` |
-| register clock-pin slew, typical corner | 150 ps | partition 100 ps; top 123 ps | sign-off |
-| static IR drop at 1.25 times power-virus power | 2% per rail | 0.318% (VDD, top) and 0.167% at a partition's pins, summed by our script from both levels' sign-off drop | `make ir-sum` |
-| IR drop at each level, workload's power | partition 0.6%, top 1.0% | partition 0.033%; top 0.254% | sign-off |
-| power, workload | | partition 10.81 mW; top 58.41 mW, each of the four partitions counted at its own 10.81 mW | sign-off |
+| core insertion delay, `core_clk` port to any flop or SRAM | at most 5.1 ns | 4.712 ns flat | `make clock-tree` |
+| core skew | at most 0.7 ns | 0.521 ns flat; 0.282 ns inside each partition (share 0.35 ns); the groups' balance 0.236 ns (share 0.25 ns); SRAM clock leads at most +0.064 ns (share 0.1 ns); 26 of 26 items | `make clock-tree` |
+| register clock-pin slew, typical corner | 150 ps | partition 95 ps; top 106 ps | sign-off |
+| static IR drop at 1.25 times power-virus power | 2% per rail | 0.296% (VDD, top) and 0.166% at a partition's pins, summed by our script from both levels' sign-off drop | `make ir-sum` |
+| IR drop at each level, workload's power | partition 0.6%, top 1.0% | partition 0.033%; top 0.237% | sign-off |
+| power, workload | | partition 10.81 mW; top 57.78 mW, each of the four partitions counted at its own 10.81 mW | sign-off |
 | memory BIST of 18 SRAMs through the TAP, on the final netlist | pass | passes in gate-level simulation on both levels' final netlists | sign-off gatesim |
 | no unknown control output after reset, four-state | pass | passes on RTL and on both final netlists | `make fourstate`, `make fourstate-netlist` |
 | scan shift through every chain | pass | 4 chains of the partition and 19 of the top | `make scan` |
@@ -30,7 +30,7 @@ Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-acce
 | mutants, design's own bench (release bar) | 26 of 30, 14 of 20 | partition 26 of 30 and 16 of 20 (release run); top 27 of 30 and 15 of 20 | sign-off |
 | line and branch coverage | 90% | partition 98.6% and 96.6% (own bench), 99.3% and 97.8% with the partition bench; top 96.5% and 95.2% | sign-off |
 
-Sign-off's own `clock_skew_ns` figure for the top reads 0.791 ns. It is not a bar of the configuration, and our clock-tree check, which takes every sink's arrival on the flat design, is the one that the table gives.
+Sign-off's own `clock_skew_ns` figure for the top reads 0.829 ns. It is not a bar of the configuration, and our clock-tree check, which takes every sink's arrival on the flat design, is the one that the table gives.
 
 ## Closed and open
 
@@ -38,24 +38,23 @@ Closed:
 
 - Specification (doc/plan.rst, doc/pass_schedule.rst), interface specification (doc/interface.rst), design review table with the seven faults of release 1.1 (doc/design_review.rst), integration notes (doc/integration.rst), floorplan and clocking notes (doc/floorplan.rst, doc/clocking.rst), verification notes (doc/verification.rst).
 - Bit-exact reference model (model/prx_model.py) with its self-test and pytest cases, the new pad and robbed-bit rules included.
-- RTL of both levels with the mends for the seven faults: freshness judged at the packer from each decision's `dec_count`, the new pad and robbed-bit detector rules, the first highway edges after a reset kept, a TAP start level ignored after a core reset, `DISCARDS` cleared by either reset, and `cw_valid` registered in the dealer. Each fault has a test that fails on release 1.1 (commit `4532609`) and passes now: `test=races` and `test=releases` in the top bench, `test=part_detector` and `test=part_robbed` in the partition bench, and tests/test_partition_ports.py for the registered handshake.
-- The top's bench passes all twelve runs on RTL and on both final netlists of run 021, and the partition's bench its six runs.
-- Constraints for `func`, `shift` and `mbist` at both levels, and the flow with our own floorplan, macro and pin placement, power grid, scan, clock trunk and balance, repair and ECO scripts. The partition's ECO rounds now run while sign-off's timing report has a miss (two in run 021), and clone a clock buffer that drives more than eight loads.
-- Sign-off of run 021: SIGNOFF PASS prx_part (29 groups) and SIGNOFF PASS prx_top (30 groups), with `--record`; both release runs pass on its databases (partition 30 groups, record 19 of 19; top 31 groups, record 20 of 20).
-- Our own checks on run 021, each seen to fail on a planted fault: flat timing 18 of 18 in every mode and corner, the summed IR drop 10 of 10, the outline 4 of 4, four-state on RTL and both final netlists, and scan shift through 4 + 19 chains; the clock tree passes 22 of its 26 items (below).
+- RTL of both levels with the mends for the seven faults of release 1.1: freshness judged at the packer from each decision's `dec_count`, the new pad and robbed-bit detector rules, the first highway edges after a reset kept, a TAP start level ignored after a core reset, `DISCARDS` cleared by either reset, and `cw_valid` registered in the dealer. Each fault has a test that fails on release 1.1 (commit `4532609`) and passes now: `test=races` and `test=releases` in the top bench, `test=part_detector` and `test=part_robbed` in the partition bench, and tests/test_partition_ports.py for the registered handshake. The dealer's rule of a ready high for two cycles is proved against the four partition queues on the RTL (tests/test_dealer_queue.py), with two planted faults that fail the proof.
+- The top's bench passes all twelve runs on RTL and on both final netlists of run 022, and the partition's bench its six runs.
+- Constraints for `func`, `shift` and `mbist` at both levels, and the flow with our own floorplan, macro and pin placement, power grid, scan, clock trunk and balance, repair and ECO scripts. The balance pads an SRAM with its read registers' leaf; the partition's ECO rounds repair setup, slew, load, fanout and clock pins with sign-off's extraction while sign-off's timing report has a miss; the top's ECO rounds run while sign-off's timing report or the flat clock tree outside the partitions calls for them.
+- Sign-off of run 022: SIGNOFF PASS prx_part (29 groups) and SIGNOFF PASS prx_top (30 groups), with `--record`; both release runs pass on its databases (partition 30 groups, record 19 of 19; top 31 groups, record 20 of 20).
+- Our own checks on run 022, each seen to fail on a planted fault: flat timing 18 of 18 in every mode and corner, the flat clock tree 26 of 26, the summed IR drop 10 of 10, the outline 4 of 4, four-state on RTL and both final netlists, and scan shift through 4 + 19 chains. signoff/pending is empty.
+- The power-virus record's final section (runs/016-power-virus-ir.rst) on run 022, with the partition's power and drop on each instance's activity, and run 022's hand-off views (`make handoff HANDOFF_RUN=022`: 25 of 25 items; `make handoff-check-bad` fails on its four planted faults), from which doc/integration.rst's generated tables come (`make handoff-figures`).
 - Releases 1.0 (commit `ad92be7`, run 017) and 1.1 (commit `f68c017`, run 018), with their hand-off folders.
 
 Open:
 
-- Our flat clock-tree check (`make clock-tree`) fails 4 of 26 items on run 021: coefficient bank 1 of each partition leads its 64 read registers by +0.176 ns (the nearest by +0.128 ns) against the 0.1 ns share that the skew split gives SRAM leads (doc/clocking.rst). The lead lies inside the partition, so the top's clock-only ECO rounds 3 to 6 could not reach it; the partition's own flow pads SRAM clocks only at the tree and repair steps, before its ECO rounds. The core skew, 0.463 ns, meets the 0.7 ns target. The cause inside the partition was not traced, and the item stands in signoff/pending.
-- Run 021 is not one uninterrupted `make signoff`: the flow was mended twice during it and restarted from saved databases (runs/021-release-1-1-faults.rst), and the top's ECO loop was stopped at the start of its seventh round. A clean `make signoff` of the final commit has not been run.
-- The partition's setup margin is +0.005 ns (run 021), in `u_ctrl/u_setup`, against +0.037 ns in run 020.
+- Run 022 is not one uninterrupted `make signoff`: it was stopped once to add setup repair to the partition's ECO rounds and continued from the third round's database (runs/022-clock-lead-and-eco-setup.rst). A clean `make signoff` of commit `0bc829a` would repair setup from the first round, so its partition would differ from run 022's. A clean `make signoff` of the final commit has not been run.
+- The groups' balance, 0.236 ns against its 0.25 ns share, and the top's hold at the fast corner, +0.042 ns, have the least margin of run 022's figures.
 - The pad detector judges the estimate by how often decisions reach the top eighth of the codes. A line whose traffic uses codes 120 to 127 less than one eighth as often as codes 96 to 119 drifts and hunts, and a clean line of uniformly random codewords starts one false hunt from the cleared state on about 2 lines in 10,000 in the model (doc/plan.rst, Detector). The bench's detector runs use mu-law only, with one fixed draw.
 - `test=races` sweeps the `CTRL` write in 10 ns steps, so a race window narrower than a step could be missed; its case after a BIST run passes on release 1.1 too. `test=releases` finds a flushed codeword for the `DISCARDS` case by trying five BIST start offsets, so a change of about 100 ns in the BIST start's latency would fail it without a fault.
-- No bench run within the specification fills the partition's codeword queue. The dealer's rule of a ready high for two cycles is shown by a proof on the RTL of the dealer and the four partition queues (tests/test_dealer_queue.py), not by a simulation through the ports.
-- The power-virus instance runs (runs/016-power-virus-ir.rst, last from run 019) and the hand-off folder (last written for run 018; doc/integration.rst's pin table still names `dec_fresh`) were not written again for run 021.
-- Which endpoints make the difference in `excepted_endpoints` between run 017's hand-built top (2,504), runs 018 to 020 (2,492) and run 021 (2,502) was not traced.
-- Our flat timing reads the flow platform's cell Liberty (revision 0.1.3), the one the flow and sign-off use. On the kit's newer copy (revision 0.1.4) run 018 failed setup by 0.296 ns at the partition's setup multiplier; run 021 was not timed on it.
+- No bench run within the specification fills the partition's codeword queue. The dealer's rule of a ready high for two cycles is shown by the proof above, not by a simulation through the ports.
+- Which endpoints make the difference in `excepted_endpoints` between run 017's hand-built top (2,504), runs 018 to 020 (2,492), run 021 (2,502) and run 022 (2,500) was not traced to single endpoints. Between runs 021 and 022 sign-off's audit counts one endpoint fewer under the reset ports' `set_max_delay` and `set_false_path -hold` in shift mode (757 to 756 each) and no other change.
+- Our flat timing reads the flow platform's cell Liberty (revision 0.1.3), the one the flow and sign-off use. On the kit's newer copy (revision 0.1.4) run 018 failed setup by 0.296 ns at the partition's setup multiplier, and run 022 fails it by 0.281 ns (TNS -10.176 ns) at `u_part1/u_ctrl/u_setup/gain[12]` in func and mbist, with hold +0.022 ns at the fast corner (`PRX_FLAT_CELLS=kit`); the other 16 items pass. Both levels are built and signed off on 0.1.3.
 - At the top, BIST is started at a few points of the traffic; no run starts it at every cycle of a packet held in the send buffer, and the ports cannot show that both SRAM ports idle around each change of `A_BIST_EN` (doc/verification.rst).
 - IR drop is static at the typical corner, without dynamic drop.
 
