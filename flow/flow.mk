@@ -66,17 +66,18 @@ part-eco-round:
 	$(PART_ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(foreach corner,typ slow fast,$(PART_ECO_FLOW) CORNERS=$(corner) run RUN_SCRIPT=$(PRX_ROOT)/flow/part_views.tcl RUN_LOG_NAME_STEM=views_$(corner) &&) true
 
-# ECO rounds while sign-off's timing report on the final partition still has
-# a miss, at most three. An ECO's reroute can lengthen a net that was inside
-# its limit (run 021: coefficient bank 0's A_DOUT[59] went from 32 to 65 fF),
-# so the round after it takes what the first one left.
+# ECO rounds while sign-off's timing or antenna report on the final partition
+# still has a miss, at most three. An ECO's reroute can lengthen a net that
+# was inside its limit (run 021: coefficient bank 0's A_DOUT[59] went from 32
+# to 65 fF) or leave a wire over the antenna ratio, so the round after it
+# takes what the first one left.
 PART_ECO_ROUNDS ?= 3
 
 part-eco-loop:
 	@mkdir -p $(FLOW_BUILD)/part_eco; \
 	for round in $$(seq 1 $(PART_ECO_ROUNDS)); do \
 	  rm -rf $(PART_ECO_SIGNOFF); \
-	  $(SIGNOFF) run signoff/prx_part.toml --only timing --out $(PART_ECO_SIGNOFF) > $(FLOW_BUILD)/part_eco/timing_$$round.log 2>&1; \
+	  $(SIGNOFF) run signoff/prx_part.toml --only timing,antenna --out $(PART_ECO_SIGNOFF) > $(FLOW_BUILD)/part_eco/timing_$$round.log 2>&1; \
 	  test -s $(PART_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef || { echo "part eco round $$round: sign-off left no parasitics"; exit 1; }; \
 	  python3 flow/eco_needed.py $(PART_ECO_SIGNOFF)/report.json > $(FLOW_BUILD)/part_eco/needed_$$round.log; \
 	  needed=$$?; \

@@ -252,7 +252,11 @@ puts "eco: [dict size $changed] nets changed, $rerouted lose their wires"
 global_connect
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-if {[repair_antennas]} {
+
+# ANTENNAS
+# Up to three rounds, as in the routed repair rounds, since each reroute
+# around new diodes can leave another net over the ratio.
+for {set antenna_round 0} {$antenna_round < 3 && [repair_antennas]} {incr antenna_round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)

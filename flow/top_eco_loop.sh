@@ -1,12 +1,13 @@
 #!/bin/bash
 # TOP ECO ROUNDS
-# Each round starts from sign-off's own timing run on the top's current final
-# database (signoff run --only timing, which also extracts the parasitics
-# that the round reads). A round runs only when that report still has an item
-# that is not passed (flow/eco_needed.py), or while the flat clock tree
-# (tests/timing/clock_tree.py, our own check of the specification's skew and
-# its split) fails an item that the top can mend, and the loop ends when nothing is left, when a
-# round changes no net, or after PRX_ECO_MAX_ROUNDS rounds. The clock tree is
+# Each round starts from sign-off's own timing and antenna run on the top's
+# current final database (signoff run --only timing,antenna, which also
+# extracts the parasitics that the round reads). A round runs only when that
+# report still has an item that is not passed (flow/eco_needed.py), or while
+# the flat clock tree (tests/timing/clock_tree.py, our own check of the
+# specification's skew and its split) fails an item that the top can mend,
+# and the loop ends when nothing is left, when a round changes no net, or
+# after PRX_ECO_MAX_ROUNDS rounds. The clock tree is
 # measured on each round's extraction and kept under build/own/eco_clock/ROUND,
 # so that the record can give every round's figures. PRX_ECO_FIRST_ROUND
 # continues the numbering of an earlier loop. An SRAM lead or a register
@@ -30,9 +31,9 @@ export PRX_SIGNOFF_PRX_PART=/nonexistent
 
 for round in $(seq "$first_round" "$max_rounds"); do
   rm -rf "$extract"
-  ${SIGNOFF:-signoff} run signoff/prx_top.toml --only timing --out "$extract" > "build/own/eco_clock/timing_$round.log" 2>&1
+  ${SIGNOFF:-signoff} run signoff/prx_top.toml --only timing,antenna --out "$extract" > "build/own/eco_clock/timing_$round.log" 2>&1
   if [ ! -s "$extract/parasitics/slow_1p08V_125C.spef" ] || [ ! -s "$extract/report.json" ]; then
-    echo "round $round: sign-off's timing run left no report or parasitics" | tee -a "$summary"
+    echo "round $round: sign-off's timing and antenna run left no report or parasitics" | tee -a "$summary"
     exit 1
   fi
   PRX_SIGNOFF_PRX_TOP="$extract" python3 tests/timing/clock_tree.py --source auto \

@@ -39,3 +39,11 @@ def test_unreadable_or_empty_report_is_an_error(tmp_path):
     assert judge(tmp_path, "{not json").returncode == 2
     assert judge(tmp_path, {"checks": {}}).returncode == 2
     assert judge(tmp_path, {"checks": {"slack": {"items": []}}}).returncode == 2
+
+
+def test_antenna_miss_alone_calls_for_a_round(tmp_path):
+    antenna = {"status": "fail", "items": [{"name": "nets", "status": "fail",
+                                            "text": "1 nets break an antenna rule: net9803 on Metal2"}]}
+    done = judge(tmp_path, {"checks": {"slack": check("pass", [("setup", "pass")]), "antenna": antenna}})
+    assert done.returncode == 0
+    assert "antenna/nets: fail" in done.stdout
