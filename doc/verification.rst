@@ -12,7 +12,7 @@ Runs
    * - run
      - what it does
    * - ``test=workload``
-     - The power virus. The SRAMs are preloaded with the state that the model reaches after 64 frames of training of all 240 calls, then 240 calls train with adaptation on every sample, a non-zero shaping coefficient and random codewords at the highway's rate, with one-octet packets, ``egr_ready`` high and back-to-back AHB reads. Every octet is checked. It prints ``FIGURE pass_cycles`` and ``FIGURE decision_latency``, checks every partition's monitors and a sample of octet counts, and fails if the whole run passes 20,000 core cycles (it takes 19,072).
+     - The power virus. The SRAMs are preloaded with the state that the model reaches after 64 frames of training of all 240 calls, then 240 calls train with adaptation on every sample, a non-zero shaping coefficient and random codewords at the highway's rate, with one-octet packets, ``egr_ready`` high and back-to-back AHB reads. Every octet is checked. It prints ``FIGURE pass_cycles`` and ``FIGURE decision_latency``, checks every partition's monitors and a sample of octet counts, and fails if the whole run passes 20,000 core cycles (it takes 19,158).
    * - ``test=regmap``
      - Register map over the top and both halves of every partition, and directed passes near the equalizer's and the shaping inverse's saturation and rounding limits.
    * - ``test=pass_write``
@@ -35,6 +35,8 @@ Runs
      - Built in. Call 9 echoes in two-octet packets, and a write of ``CTRL`` to eight-octet packets lands around its decision of the last frame of a packet, while its count since its clear is 7. The write comes 590 ns after that codeword is presented on the highway, then at 31 offsets from 480 to 780 ns in steps of 10 ns. No eight-octet packet may leave, since it would hold an octet of an earlier round, and every two-octet packet completed well before the write must leave. Eight-octet packets whose count covers them follow, then a BIST run, after which the call is enabled again in the middle of a four-octet packet while the ring still holds its octets from before the run.
    * - ``test=releases``
      - Built in. Slot 0 at the first and at the second ``tdm_clk`` edge after a highway reset's release, with four echo calls, one in each partition, then a codeword flushed by the dealer at a BIST start and a highway reset after it, then a TAP start left high in Run-Test/Idle with ``jtag_tck`` stopped, followed by two core resets, and last passes whose magnitude lies exactly at and just above the pad statistic's threshold over the top level.
+
+The monitors are read at the end of ``test=workload``, ``test=regmap``, ``test=heads`` and ``test=counts``. A pass never stalls, so after traffic every partition's ``PASS_MAX`` and ``LAT_MAX`` must equal the pass schedule's length and latency for the ``LANES`` that its ``INFO`` gives (39 and 27 at four lanes, 36 and 24 at five, 34 and 22 at six), and partitions 1 to 3 must read what partition 0 reads.
 
 Figures, from ``signoff run signoff/prx_top.toml --only lock,design,bench,coverage,mutants`` with the twelve runs: every run passes, coverage is 96.5% of lines (1,557 of 1,614) and 95.2% of branches (680 of 714), and the mutants check catches 27 of 30 over all modules and 15 of 20 in control logic. A strike bit of partition 2's robbed-bit detector that toggles on every pass survives the other runs and is caught by the detector words that ``test=releases`` reads. The partition's own configuration draws its mutants from the partition's modules alone, and adds the partition bench below. With both benches, ``signoff run signoff/prx_part.toml --only lock,design,bench,coverage,mutants`` catches 27 of 30 over all modules (bar 26) and 17 of 20 in control logic (bar 14), with 99.3% of lines and 97.8% of branches. The top's bench alone catches 26 of 30 and 16 of 20 of that draw, with 98.6% and 96.6%, which meets the bars that bind at a release, where an extra bench does not count. Its 26th is a changed constant in the pad statistic's threshold, which only the threshold passes of ``test=releases`` reach (the figures by bench are under Partition bench, Results). In the top's run above the twelve runs took 32.1 s of simulation on a busy machine (24.9 s in an earlier run), of which ``test=passes`` took 12.6 s, ``test=races`` 3.0 s and ``test=releases`` 2.2 s, and the bench check with its build took 40 to 144 s as the load varied. Sign-off notes a total over 40 s, because gate-level simulation and mutants repeat the runs.
 
@@ -151,6 +153,9 @@ Each new check was shown to fail once on a planted fault. Mutants were run from 
    * - partition address 0x204 reads 0 after a ``CTRL`` write (``test=regmap``)
      - the same RTL, whose ``CTRL`` write also writes the partitions
      - ``ERROR AHB read 0x5810: 0x00000002, expected 0x00000000 under mask 0xffffffff``
+   * - ``PASS_MAX`` and ``LAT_MAX`` equal the pass schedule's figures (``test=workload``, ``test=regmap``, ``test=heads``, ``test=counts``)
+     - the update phase loaded one cycle late, at pass cycle 16 in place of 15 (``update_load`` in a copy of rtl/part/pass_ctrl.sv)
+     - ``ERROR partition 0 at 4 lanes: PASS_MAX 40 and LAT_MAX 27, the pass schedule gives 39 and 27``, in all four runs
 
 Surviving mutants
 -----------------
@@ -447,6 +452,7 @@ Known gaps
 - The core-ready check after a core reset holds the RTL's depth of the ``hclk`` synchronizer and the ``STATUS`` register, which the interface specification does not state.
 - In ``test=pass_write`` a write-back over the shaping word cannot be told apart from a pass that ran on the host's value, so that word is checked less strictly than the others.
 - Runs other than the workload and ``test=counts`` use short frames of 8 to 61 slots, which the specification allows, so the long ``egr_ready`` stall spans about two frames of nine slots.
+- A late update phase shows at the top's ports only as a longer ``PASS_MAX``. Its collisions with the next pass's filter, which give wrong decisions in the partition bench, need a start 32 cycles after the last one, and the highway brings a partition's codewords at least 57.6 core cycles apart, so no top run meets them.
 - The limit passes sit inside ``test=regmap`` and are drawn for partition 0 mostly. Another draw of the same kind of mutant may need more of them.
 - The race of a ``CTRL`` write with a decision is a window of a few core cycles, whose place moves with the phases of the clocks and with the start values of unreset flops. ``test=races`` sweeps the write over 300 ns in steps of 10 ns, a little more than a core cycle, so a window narrower than 10 ns could fall between two steps. The case after a BIST run passes on the RTL of commit 4532609 too, so it guards the count rule after a run but shows no fault of that RTL.
 - The flush before the highway reset in ``test=releases`` depends on where core-ready falls against a codeword's write into the FIFO, which the ports show only through ``DISCARDS``. The run searches five offsets and fails when none flushes, so a change of the BIST start's latency by more than about 100 ns would fail it without a fault of ``DISCARDS``. It also needs the slot 0 of the edge cases before it, since a codeword before the first slot 0 is discarded.

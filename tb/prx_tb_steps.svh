@@ -428,10 +428,32 @@ endtask
 // FIGURES
 // Every partition runs the same pass schedule, so after traffic through all four
 // their monitors must agree. A partition whose monitor never moved reads 0.
+// A pass never stalls. After any pass PASS_MAX therefore reads the scheduled
+// length, and after any decision LAT_MAX the scheduled latency, for the LANES
+// that INFO reports.
+function automatic int scheduled_pass_cycles(int lanes);
+  case (lanes)
+    4: return 39;
+    5: return 36;
+    6: return 34;
+    default: return -1;
+  endcase
+endfunction
+
+function automatic int scheduled_latency(int lanes);
+  case (lanes)
+    4: return 27;
+    5: return 24;
+    6: return 22;
+    default: return -1;
+  endcase
+endfunction
+
 task automatic figures_step();
   logic [31:0] value;
   int          pass_cycles [4];
   int          latency [4];
+  int          lanes [4];
   int          longest_pass;
   int          longest_latency;
   longest_pass = 0;
@@ -441,6 +463,8 @@ task automatic figures_step();
     pass_cycles[p] = int'(value[7:0]);
     ahb_read(partition_register(p, 10'h201), value);
     latency[p] = int'(value[7:0]);
+    ahb_read(partition_register(p, 10'h205), value);
+    lanes[p] = int'(value[3:0]);
     if (pass_cycles[p] > longest_pass) longest_pass = pass_cycles[p];
     if (latency[p] > longest_latency) longest_latency = latency[p];
   end
@@ -458,6 +482,16 @@ task automatic figures_step();
     if (pass_cycles[p] != pass_cycles[0] || latency[p] != latency[0]) begin
       fail($sformatf("partition %0d: PASS_MAX %0d and LAT_MAX %0d, partition 0 reads %0d and %0d",
                      p, pass_cycles[p], latency[p], pass_cycles[0], latency[0]));
+    end
+
+    // exact schedule
+    if (scheduled_pass_cycles(lanes[p]) < 0) begin
+      fail($sformatf("partition %0d: INFO gives %0d lanes, outside 4 to 6", p, lanes[p]));
+    end
+    if (pass_cycles[p] != scheduled_pass_cycles(lanes[p]) || latency[p] != scheduled_latency(lanes[p])) begin
+      fail($sformatf("partition %0d at %0d lanes: PASS_MAX %0d and LAT_MAX %0d, the pass schedule gives %0d and %0d",
+                     p, lanes[p], pass_cycles[p], latency[p], scheduled_pass_cycles(lanes[p]),
+                     scheduled_latency(lanes[p])));
     end
   end
 endtask
