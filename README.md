@@ -2,16 +2,16 @@
 
 Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-access concentrator, in IHP SG13G2 at 118 MHz. It takes G.711 codewords from the span framers' TDM highway, deals each slot to one of four hardened partitions (64 slots each, one time-shared 64-tap adaptive equalizer, four SRAMs), slices each call against the pad- and robbed-bit-adjusted G.711 level set, and packs the decided octets into per-call rings toward the host packet engine. The top holds two more SRAMs, an AHB-Lite register file, memory BIST of all 18 SRAMs and an IEEE 1149.1 TAP.
 
-![The final top of run 022 with the partitions' layout merged in](runs/prx_top_layout022.png)
+![The final top of run 023 with the partitions' layout merged in](runs/prx_top_layout023.png)
 
-**Status: both levels give SIGNOFF PASS on run 022 (flow of commit `0bc829a`, RTL, constraints and benches unchanged since run 021), and our own checks pass every item, the flat clock tree 26 of 26 among them.** Run 022 (runs/022-clock-lead-and-eco-setup.rst) is the layout of a fresh clone with two flow mends: the clock balance pads an SRAM together with its read registers' leaf, so that padding for the spread no longer carries the readers past the SRAM-lead share (run 021's coefficient bank 1 at +0.176 ns is now +0.064 ns), and the partition's ECO rounds repair setup with sign-off's extraction. It was not one uninterrupted `make signoff`: it was stopped once, after three partition ECO rounds that could not mend a -0.030 ns setup miss, and continued from that database with the second mend, the top starting again from synthesis. Sign-off with `--record` gives SIGNOFF PASS prx_part (29 groups) and SIGNOFF PASS prx_top (30 groups), and their figures are now those of runs/signoff.csv. `signoff run --release` passes at the partition (30 groups, record 19 of 19) and at the top (31 groups, record 20 of 20). The figures were committed at `e0f15ac`. Release 1.1 (commit `f68c017`, run 018) is the last declared release, and its faults, mended since, are listed in doc/design_review.rst. The figures below are run 022's unless a row says otherwise.
+**Status: run 023, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` of a fresh clone (flow of commit `382ac3e`, bench of `090a24c`, RTL and constraints unchanged since run 021), gives SIGNOFF PASS prx_part (29 groups, antenna passed) with a partition ECO round that repairs antennas in up to three rounds. The top's layout of run 023 is done, and its sign-off run had not ended at this commit, so the top's figures below are still run 022's (SIGNOFF PASS prx_top, 30 groups).** Run 023 (runs/023-eco-antennas.rst) mends the antenna miss that a clean `make signoff` of commit `e37430d` met (`net9803` on Metal2 at `u_dline/place8706/A`, ratio 321.08 against 200): the partition's ECO round ran one antenna repair, and its loop asked sign-off for timing alone. `signoff run --release` passes at the partition on run 023 (30 groups, record 19 of 19). The partition's figures in runs/signoff.csv are run 023's. Release 1.1 (commit `f68c017`, run 018) is the last declared release, and its faults, mended since, are listed in doc/design_review.rst. The figures below are run 022's unless a row names run 023.
 
 ## Targets and results
 
 | target | limit | measured in run 022 | source |
 |---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty, every mode | 0 | `prx_part` +0.078 ns; `prx_top` +0.086 ns; flat +0.078 ns in func and mbist (inside `u_part1`), +0.145 ns in shift, 18 of 18 items | sign-off, `make flat-timing` |
-| hold, every mode and corner | 0 | `prx_part` +0.080 ns; `prx_top` +0.042 ns; flat +0.195 ns slow and +0.042 ns fast | sign-off, `make flat-timing` |
+| setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty, every mode | 0 | `prx_part` +0.063 ns (run 023); `prx_top` +0.086 ns; flat +0.078 ns in func and mbist (inside `u_part1`), +0.145 ns in shift, 18 of 18 items | sign-off, `make flat-timing` |
+| hold, every mode and corner | 0 | `prx_part` +0.078 ns (run 023); `prx_top` +0.042 ns; flat +0.195 ns slow and +0.042 ns fast | sign-off, `make flat-timing` |
 | pass length | at most 44 cycles | 39 | `test=workload`, `FIGURE pass_cycles` |
 | decision latency, first delay-line read to registered decision | at most 28 cycles | 27 | `test=workload`, `FIGURE decision_latency` |
 | core insertion delay, `core_clk` port to any flop or SRAM | at most 5.1 ns | 4.712 ns flat | `make clock-tree` |
@@ -39,8 +39,9 @@ Closed:
 - Specification (doc/plan.rst, doc/pass_schedule.rst), interface specification (doc/interface.rst), design review table with the seven faults of release 1.1 (doc/design_review.rst), integration notes (doc/integration.rst), floorplan and clocking notes (doc/floorplan.rst, doc/clocking.rst), verification notes (doc/verification.rst).
 - Bit-exact reference model (model/prx_model.py) with its self-test and pytest cases, the new pad and robbed-bit rules included.
 - RTL of both levels with the mends for the seven faults of release 1.1: freshness judged at the packer from each decision's `dec_count`, the new pad and robbed-bit detector rules, the first highway edges after a reset kept, a TAP start level ignored after a core reset, `DISCARDS` cleared by either reset, and `cw_valid` registered in the dealer. Each fault has a test that fails on release 1.1 (commit `4532609`) and passes now: `test=races` and `test=releases` in the top bench, `test=part_detector` and `test=part_robbed` in the partition bench, and tests/test_partition_ports.py for the registered handshake. The dealer's rule of a ready high for two cycles is proved against the four partition queues on the RTL (tests/test_dealer_queue.py), with two planted faults that fail the proof.
-- The top's bench passes all twelve runs on RTL and on both final netlists of run 022, and the partition's bench its six runs.
-- Constraints for `func`, `shift` and `mbist` at both levels, and the flow with our own floorplan, macro and pin placement, power grid, scan, clock trunk and balance, repair and ECO scripts. The balance pads an SRAM with its read registers' leaf; the partition's ECO rounds repair setup, slew, load, fanout and clock pins with sign-off's extraction while sign-off's timing report has a miss; the top's ECO rounds run while sign-off's timing report or the flat clock tree outside the partitions calls for them.
+- The top's bench passes all twelve runs on RTL and on both final netlists of run 022, and on the partition's final netlist of run 023 (24 of 24 gate-level items), and the partition's bench its six runs.
+- Constraints for `func`, `shift` and `mbist` at both levels, and the flow with our own floorplan, macro and pin placement, power grid, scan, clock trunk and balance, repair and ECO scripts. The balance pads an SRAM with its read registers' leaf; the partition's ECO rounds repair setup, slew, load, fanout, clock pins and antennas (up to three antenna rounds) with sign-off's extraction while sign-off's timing or antenna report has a miss; the top's ECO rounds run while sign-off's timing or antenna report or the flat clock tree outside the partitions calls for them.
+- The top bench holds every partition's `PASS_MAX` and `LAT_MAX` to the pass schedule's figures for the `LANES` that `INFO` reports (39 and 27 at four lanes). An update phase loaded one cycle late fails four of its runs; the ports show that fault only there, as doc/verification.rst explains.
 - Sign-off of run 022: SIGNOFF PASS prx_part (29 groups) and SIGNOFF PASS prx_top (30 groups), with `--record`; both release runs pass on its databases (partition 30 groups, record 19 of 19; top 31 groups, record 20 of 20).
 - Our own checks on run 022, each seen to fail on a planted fault: flat timing 18 of 18 in every mode and corner, the flat clock tree 26 of 26, the summed IR drop 10 of 10, the outline 4 of 4, four-state on RTL and both final netlists, and scan shift through 4 + 19 chains. signoff/pending is empty.
 - The power-virus record's final section (runs/016-power-virus-ir.rst) on run 022, with the partition's power and drop on each instance's activity, and run 022's hand-off views (`make handoff HANDOFF_RUN=022`: 25 of 25 items; `make handoff-check-bad` fails on its four planted faults), from which doc/integration.rst's generated tables come (`make handoff-figures`).
@@ -48,8 +49,9 @@ Closed:
 
 Open:
 
-- Run 022 is not one uninterrupted `make signoff`: it was stopped once to add setup repair to the partition's ECO rounds and continued from the third round's database (runs/022-clock-lead-and-eco-setup.rst). A clean `make signoff` of commit `0bc829a` would repair setup from the first round, so its partition would differ from run 022's. A clean `make signoff` of the final commit has not been run.
+- Run 023's top has not been signed off at this commit, and our own checks have not run on it; run 022's top (SIGNOFF PASS prx_top) stands in the table. The top's release run was not started on run 023.
 - The groups' balance, 0.236 ns against its 0.25 ns share, and the top's hold at the fast corner, +0.042 ns, have the least margin of run 022's figures.
+- The top bench's twelve runs took 72 to 80 s together in run 023's sign-off runs, against sign-off's advice of 40 s (`test=passes` is the longest), which makes gate-level simulation and the mutant check slow.
 - The pad detector judges the estimate by how often decisions reach the top eighth of the codes. A line whose traffic uses codes 120 to 127 less than one eighth as often as codes 96 to 119 drifts and hunts, and a clean line of uniformly random codewords starts one false hunt from the cleared state on about 2 lines in 10,000 in the model (doc/plan.rst, Detector). The bench's detector runs use mu-law only, with one fixed draw.
 - `test=races` sweeps the `CTRL` write in 10 ns steps, so a race window narrower than a step could be missed; its case after a BIST run passes on release 1.1 too. `test=releases` finds a flushed codeword for the `DISCARDS` case by trying five BIST start offsets, so a change of about 100 ns in the BIST start's latency would fail it without a fault.
 - No bench run within the specification fills the partition's codeword queue. The dealer's rule of a ready high for two cycles is shown by the proof above, not by a simulation through the ports.
