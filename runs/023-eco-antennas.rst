@@ -84,7 +84,7 @@ The partition
 The top
 -------
 
-The top's sign-off run (``signoff run signoff/prx_top.toml --record``, the step of ``make signoff`` after the layout) had not ended when this record was written.
+The top's sign-off run (``signoff run signoff/prx_top.toml --record``, the step of ``make signoff`` after the layout) had not ended when this record was written. Of its groups, these had ended by 21:32, and each passed: lock, design, size, placement, structure, antenna, grid, parasitics, electrical, slack, equiv, corners, crossings, bench (18 of 18), macros, exceptions, clocks, constrained, sdc, coverage, routing, gatesim (24 of 24), power, ir, rtl, mutants and lvs. drc, levels, goals and the record had not ended.
 
 Own checks
 ----------

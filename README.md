@@ -4,7 +4,7 @@ Thunderbird-PRX is the V.92 upstream PCM receiver bank of a 240-call remote-acce
 
 ![The final top of run 023 with the partitions' layout merged in](runs/prx_top_layout023.png)
 
-**Status: run 023, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` of a fresh clone (flow of commit `382ac3e`, bench of `090a24c`, RTL and constraints unchanged since run 021), gives SIGNOFF PASS prx_part (29 groups, antenna passed) with a partition ECO round that repairs antennas in up to three rounds. The top's layout of run 023 is done, and its sign-off run had not ended at this commit, so the top's figures below are still run 022's (SIGNOFF PASS prx_top, 30 groups).** Run 023 (runs/023-eco-antennas.rst) mends the antenna miss that a clean `make signoff` of commit `e37430d` met (`net9803` on Metal2 at `u_dline/place8706/A`, ratio 321.08 against 200): the partition's ECO round ran one antenna repair, and its loop asked sign-off for timing alone. `signoff run --release` passes at the partition on run 023 (30 groups, record 19 of 19). The partition's figures in runs/signoff.csv are run 023's. Release 1.1 (commit `f68c017`, run 018) is the last declared release, and its faults, mended since, are listed in doc/design_review.rst. The figures below are run 022's unless a row names run 023.
+**Status: run 023, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` of a fresh clone (flow of commit `382ac3e`, bench of `090a24c`, RTL and constraints unchanged since run 021), gives SIGNOFF PASS prx_part (29 groups, antenna passed) with a partition ECO round that repairs antennas in up to three rounds. The top's layout of run 023 is done (its ECO loop ended at round 3 with nothing called for, timing and antenna included). Its sign-off run had not ended at this commit: the 27 groups that had ended by 21:32 passed, antenna, slack, clocks, electrical, gatesim (24 of 24), bench (18 of 18), mutants, ir and lvs among them, and drc, levels and the record were still running, so the top's figures below are still run 022's (SIGNOFF PASS prx_top, 30 groups).** Run 023 (runs/023-eco-antennas.rst) mends the antenna miss that a clean `make signoff` of commit `e37430d` met (`net9803` on Metal2 at `u_dline/place8706/A`, ratio 321.08 against 200): the partition's ECO round ran one antenna repair, and its loop asked sign-off for timing alone. `signoff run --release` passes at the partition on run 023 (30 groups, record 19 of 19). The partition's figures in runs/signoff.csv are run 023's. Release 1.1 (commit `f68c017`, run 018) is the last declared release, and its faults, mended since, are listed in doc/design_review.rst. The figures below are run 022's unless a row names run 023.
 
 ## Targets and results
 
