@@ -20,17 +20,17 @@ prx_top,bench_decision_latency,27
 prx_top,bench_pass_cycles,39
 prx_top,bench_traffic_end_ns,155798
 prx_top,bench_traffic_start_ns,10631
-prx_top,bench_workload_cycles,19065
-prx_top,cell_area_um2,407200
+prx_top,bench_workload_cycles,19158
+prx_top,cell_area_um2,411230
 prx_top,core_area_um2,7.9112e+06
 prx_top,die_area_um2,7.99824e+06
-prx_top,excepted_endpoints,2500
+prx_top,excepted_endpoints,2502
 prx_top,exceptions,6
-prx_top,hold_slack_ns,0.041936
+prx_top,hold_slack_ns,0.07137
 prx_top,max_delays_ns,8.47
 prx_top,period_ns,8.47
-prx_top,power_mw,57.7778
-prx_top,setup_slack_ns,0.08577
+prx_top,power_mw,57.6474
+prx_top,setup_slack_ns,0.124579
 prx_top,synth_cells,12963
-prx_top,timed_endpoints,25271
-prx_top,wire_length_um,1.80351e+06
+prx_top,timed_endpoints,25272
+prx_top,wire_length_um,1.80918e+06
