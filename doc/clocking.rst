@@ -150,4 +150,4 @@ In run 015 (runs/015-clean-build.rst), built from a clean checkout with these ch
 
 In run 017 (runs/017-clean-build.rst), with the partition's join, ``make clock-tree`` on sign-off's outputs passes all 26 items: 4.411 ns of insertion, 0.431 ns of flat skew, 0.255 to 0.262 ns of spread inside the partitions, the groups' centres 0.190 ns apart, and every SRAM within +0.055 ns of its readers (coefficient bank 0 of ``u_part0`` the most). Within the 0.7 ns, the split of the plan holds: 0.262 of 0.35 ns inside a partition, 0.190 of 0.25 ns of balance, and 0.055 of 0.1 ns of lead.
 
-In run 021 the routed repair rounds padded coefficient bank 1's read registers twice for the spread, and the bank led them by 0.176 ns in every partition; the balance now pads an SRAM together with its readers' leaf (above). In run 022 (runs/022-clock-lead-and-eco-setup.rst) ``make clock-tree`` passes all 26 items: 4.712 ns of insertion, 0.521 ns of flat skew, 0.282 ns of spread inside each partition, the groups' centres 0.236 ns apart, and every SRAM within +0.064 ns of its readers (coefficient bank 1 the most). The balance has the least margin, 0.014 ns under its 0.25 ns share.
+In run 021 the routed repair rounds padded coefficient bank 1's read registers twice for the spread, and the bank led them by 0.176 ns in every partition; the balance now pads an SRAM together with its readers' leaf (above). In run 023 (runs/023-eco-antennas.rst) ``make clock-tree`` passes all 26 items: 4.749 ns of insertion, 0.483 ns of flat skew, 0.282 ns of spread inside each partition, the groups' centres 0.223 ns apart, and every SRAM within +0.064 ns of its readers (coefficient bank 1 the most). The balance has the least margin, 0.027 ns under its 0.25 ns share.

@@ -440,7 +440,7 @@ Own checks
 Final netlists
 --------------
 
-In run 014 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed the partition's four chains and all 19 chains of the final top with the partitions' chains. The partition bench does not take part in gate-level simulation, which runs the design's own bench only. With the three added runs, ``signoff run signoff/prx_part.toml --only gatesim`` and ``signoff run signoff/prx_top.toml --only gatesim`` passed all ten runs on each level's synthesized and final netlists, from three random starts and from all ones (20 of 20 items at each level). The slowest, ``test=passes``, took about 20 s on the final netlist. It has since grown from 1,043 to 4,100 codewords to take every partition past bit 10 of ``PASSES``. With it, ``signoff run signoff/prx_part.toml --only lock,design,bench,gatesim`` on run 017's partition databases passed 20 of 20 items in 574 s at ``-j 2`` on a busy machine. ``signoff run signoff/prx_top.toml --only lock,design,bench,gatesim`` on run 017's top databases passed 20 of 20 items in 546 s. In run 021's sign-off, gate-level simulation passed all twelve runs, ``test=races`` and ``test=releases`` included, on both levels' synthesized and final netlists (24 of 24 items at each level). Run 022's sign-off, on a new layout of the same RTL, passed 24 of 24 gate-level items at each level as well.
+In run 014 sign-off's gate-level simulation ran every bench run on the top's final netlist with the partitions as RTL, and on the partition's final netlist in its own run, and all passed, ``test=bist`` (BIST of all 18 SRAMs through the TAP) among them. The four-state check passed on both final netlists, and the scan shift passed the partition's four chains and all 19 chains of the final top with the partitions' chains. The partition bench does not take part in gate-level simulation, which runs the design's own bench only. With the three added runs, ``signoff run signoff/prx_part.toml --only gatesim`` and ``signoff run signoff/prx_top.toml --only gatesim`` passed all ten runs on each level's synthesized and final netlists, from three random starts and from all ones (20 of 20 items at each level). The slowest, ``test=passes``, took about 20 s on the final netlist. It has since grown from 1,043 to 4,100 codewords to take every partition past bit 10 of ``PASSES``. With it, ``signoff run signoff/prx_part.toml --only lock,design,bench,gatesim`` on run 017's partition databases passed 20 of 20 items in 574 s at ``-j 2`` on a busy machine. ``signoff run signoff/prx_top.toml --only lock,design,bench,gatesim`` on run 017's top databases passed 20 of 20 items in 546 s. In run 021's sign-off, gate-level simulation passed all twelve runs, ``test=races`` and ``test=releases`` included, on both levels' synthesized and final netlists (24 of 24 items at each level). Run 023's sign-off, on a new layout of the same RTL, passed 24 of 24 gate-level items at each level as well.
 
 Known gaps
 ----------
