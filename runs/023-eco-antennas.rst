@@ -1,7 +1,7 @@
 023: antenna repair in the partition's ECO round
 ================================================
 
-A clean ``make signoff`` of commit ``e37430d`` failed at the partition with ``prx_part:antenna:nets: 1 nets break an antenna rule: net9803 on Metal2 at u_dline/place8706/A (ratio 321.08, at most 200.00)``. This run lays both levels out again in a fresh clone (``/work/clean023``, build folder under /var/cache) with the cause mended, and signs them off with ``--record``. RTL and constraints are those of run 022.
+A clean ``make signoff`` of commit ``e37430d`` failed at the partition with ``prx_part:antenna:nets: 1 nets break an antenna rule: net9803 on Metal2 at u_dline/place8706/A (ratio 321.08, at most 200.00)``. This run lays both levels out again in a fresh clone (build folder under /var/cache) with the cause mended, and signs them off with ``--record``. RTL and constraints are those of run 022.
 
 Cause and fix
 -------------
@@ -84,22 +84,85 @@ The partition
 The top
 -------
 
-The top's sign-off run (``signoff run signoff/prx_top.toml --record``, the step of ``make signoff`` after the layout) had not ended when this record was written. Of its groups, these had ended by 21:32, and each passed: lock, design, size, placement, structure, antenna, grid, parasitics, electrical, slack, equiv, corners, crossings, bench (18 of 18), macros, exceptions, clocks, constrained, sdc, coverage, routing, gatesim (24 of 24), power, ir, rtl, mutants and lvs. drc, levels, goals and the record had not ended.
+``make signoff`` had reached the top's sign-off run (``signoff run signoff/prx_top.toml --record``) when the working session ended at 21:37 and stopped it, with drc, levels, goals and the record not yet ended. That step and the ones after it were run again, whole, on the same databases (the build folder under /var/cache kept every stage), from a fresh clone of commit ``bd09358``, whose flow inputs are those of ``382ac3e`` and whose bench is that of ``090a24c``. The top's layout was not run again. The run from 22:25 gives ``SIGNOFF PASS prx_top: 30 passed; not applicable: frozen, rebuilt, faults, record`` in 56 minutes, drc the last group to end (3,368 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 022
+     - run 023
+   * - setup slack (slow corner, func and mbist)
+     - +0.08577 ns
+     - +0.12458 ns
+   * - hold slack (fast corner, every mode)
+     - +0.04194 ns
+     - +0.07137 ns
+   * - power, workload
+     - 57.78 mW
+     - 57.65 mW
+   * - IR drop, workload (VDD)
+     - 0.237%
+     - 0.263%
+   * - wire
+     - 1.8035e+06 um
+     - 1.8092e+06 um
+   * - cell area
+     - 407,200 um2
+     - 411,230 um2
+   * - excepted endpoints
+     - 2,500
+     - 2,502
+   * - register clock-pin slew, typical corner
+     - 106 ps
+     - 125 ps
+   * - mutants, all and control
+     - 90.0%, 75.0%
+     - 90.0% (27 of 30), 75.0% (15 of 20)
+   * - line and branch coverage
+     - 96.5%, 95.2%
+     - 96.5%, 95.2%
+
+The hold figure is at ``u_egress_packer/g_call[54].call_start[2]``'s scan input at the fast corner. Gate-level simulation passed 24 of 24 items and the bench 18 of 18, whose twelve runs took 77 s together. Sign-off's own ``clock_skew_ns`` reads 0.808 ns; it is not a bar of the configuration. Which two endpoints make ``excepted_endpoints`` 2,502 against run 022's 2,500 was not traced.
 
 Own checks
 ----------
 
-``make -k checks own-checks``, the last step of ``make signoff``, runs after the top's sign-off and had not ended when this record was written.
+``make -k checks own-checks`` on the final databases and sign-off's outputs passes every item:
+
+.. code-block:: text
+
+   fourstate: 2 passed, 0 failed          (RTL, both levels)
+   fourstate: 2 passed, 0 failed          (final netlists, both levels)
+   scan: 4 passed, 0 failed               (partition)
+   scan: 19 passed, 0 failed              (top)
+   flat_timing: 18 passed, 0 failed
+   PASS insertion: 4.749 ns at u_part1/u_coef0/read_data[8]$_DFF_P_/CLK (limit 5.1)
+   PASS skew: 0.483 ns, u_egress_packer/g_call[135].call_start[3]$_DFF_P_/CLK at 4.040 to u_part1/u_coef0/read_data[8]$_DFF_P_/CLK at 4.523 (limit 0.7)
+   PASS balance: 0.223 ns between the groups' centres (u_part0 4.308, u_part1 4.382, u_part2 4.311, u_part3 4.291, top 4.159) (limit 0.25)
+   PASS lead u_part0/u_coef1/g_wide.u_macro: +0.064 ns over 64 read registers, least +0.018 (limit 0.1)
+   clock_tree: 26 passed, 0 failed
+   PASS VDD top: 3.95 mV at 1.25 times the power (0.329%, limit 2.0%), at FILLER_288_3760
+   ir_sum: 10 passed, 0 failed
+   outline: 4 passed, 0 failed
+
+Flat setup is +0.063 ns in func and mbist at ``u_part1/u_ctrl/u_setup/gain[12]`` and +0.779 ns in shift; hold is +0.232 ns at the slow corner and +0.071 ns at the fast one. The spread inside each partition is 0.282 ns (share 0.35 ns) and the largest SRAM lead is coefficient bank 1's +0.064 ns (share 0.1 ns). The balance, 0.223 ns against its 0.25 ns share, has the least margin of the tree's items.
 
 Release runs
 ------------
 
 On this run's partition databases, ``signoff run signoff/prx_part.toml --release --out build/signoff/prx_part_release -j 3`` ran beside the top's layout and gives ``SIGNOFF PASS prx_part: 30 passed; not applicable: frozen, rebuilt, levels, faults``. It compares its record 19 of 19, and its own bench catches 26 of 30 (86.7%) and 16 of 20 (80.0%) with 98.6% of lines and 96.6% of branches, the same as in run 022.
 
-The top's release run was not started on this run.
+After the top's sign-off had written its record, ``signoff run signoff/prx_top.toml --release --out build/signoff/prx_top_release -j 6`` on the same databases gives ``SIGNOFF PASS prx_top: 31 passed; not applicable: frozen, rebuilt, faults``. It compares its record 20 of 20, and its bench catches 27 of 30 (90%) and 15 of 20 (75%) with 96.5% of lines and 95.2% of branches, the same as in run 022. Its levels item reads the partition's release report.
+
+Power virus, hand-off and the kit's newer Liberty
+-------------------------------------------------
+
+- The partition's power and ir checks on the activity of ``u_part1`` to ``u_part3`` (``python3 tests/ir/part_instance.py``, then ``signoff run build/own/ir016/NAME/prx_part.toml --only power,ir -j 2``, three side by side beside the top's sign-off) passed, and tests/ir/ir_record.py wrote the tables and maps of runs/016-power-virus-ir.rst's last section (``--maps runs --suffix ir023``): 0.329% at most after summing, 0.370% with the top's worst cell near a partition's pin edge standing in for the top's node, against 2%.
+- ``make handoff HANDOFF_RUN=023`` passes 25 of 25 items, and ``make handoff-check-bad`` fails on each of its four planted faults. ``make handoff-figures HANDOFF_RUN=023`` wrote doc/integration.rst's generated tables from it; its manifest names commit ``b5ec415``, which adds the top's recorded figures to runs/signoff.csv.
+- ``PRX_FLAT_CELLS=kit python3 tests/timing/flat_timing.py --source auto --build build/own/flat_timing_kit`` times the same netlists and extraction on the kit's cell Liberty under libs.ref (revision 0.1.4) in place of the flow platform's (0.1.3), for the record: setup fails in func and mbist at the slow corner, -0.297 ns (TNS -11.117 ns) at ``u_part1/u_ctrl/u_setup/gain[12]``, and the other 16 items pass (shift setup +0.737 ns, hold +0.202 ns slow and +0.039 ns fast). Both levels are built and signed off on 0.1.3.
 
 Not done
 --------
 
-- The hand-off views, doc/integration.rst's generated tables and the power-virus record (runs/016-power-virus-ir.rst) are still run 022's. They were not written again on this run.
-- The kit's newer cell Liberty (0.1.4) was not read on this run.
+- ``make signoff`` did not run as one process from start to end: its top sign-off step was stopped by the session's end and run again, with the steps after it, on the same databases (above).

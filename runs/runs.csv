@@ -36,3 +36,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 022-clock-lead-and-eco-setup,prx_part signed off (PASS; recorded) after two repair rounds and four ECO rounds (the last with setup repair); release run in the record,0.078,0.000,0.080,0,0,443566
 022-clock-lead-and-eco-setup,prx_top signed off (PASS; recorded) after its repair round and one ECO round; own checks pass every item (clock tree 26 of 26),0.086,0.000,0.042,0,0,407200
 023-eco-antennas,prx_part signed off (PASS; recorded) after two repair rounds and one ECO round (three antenna rounds in it); release run in the record,0.063,0.000,0.078,0,0,443300
+023-eco-antennas,prx_top signed off (PASS; recorded) after its repair round and two ECO rounds; own checks pass every item (clock tree 26 of 26); release run in the record,0.125,0.000,0.071,0,0,411230
